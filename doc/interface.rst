@@ -181,9 +181,10 @@ Release order
 Inside partition ``p``, a shard's watermark is the timestamp of the latest
 word of that shard that reached any partition. A delta is the head ``(T, s)``
 with the smallest timestamp, ties going to the lower shard number. It is
-released once every unmasked shard ``r`` whose queue in ``p`` holds nothing
-older has been seen and has a watermark later than ``T``, or equal to ``T``
-with ``r > s``. A shard whose seen bit is clear holds every release, unless it
+released once every other unmasked shard ``r`` whose queue in ``p`` is empty
+has been seen and has a watermark later than ``T``, or equal to ``T`` with
+``r > s``. Words of shard ``r`` that are still on their way into its queue
+count as queued, not as empty. A shard whose seen bit is clear holds every release, unless it
 is masked. A masked shard's queued events are still merged by timestamp.
 
 The deltas leaving a partition are therefore exactly the merge of the four
@@ -307,24 +308,85 @@ unmapped address returns 0, and a write there, or to a read-only register, is
 ignored. A read in the address phase right after a write to the same register
 returns the new value.
 
-=========================  =======  ======  ================  ==========================================
-register                   offset   access  reset             description
-=========================  =======  ======  ================  ==========================================
-ID                         0x000    RO      0x4E534551        identification
-CTRL                       0x004    RW      0x00000001        bit 0 ENABLE; bit 1 APPLY, write 1 to apply the bases, reads 0
-STATUS                     0x008    RO      0                 bit 0 APPLY_PENDING; bit 1 MAIN_READY
-SHARD_MASK                 0x00C    RW      0                 bits 3:0, shard ``s`` left out of every release check
-SNAP_SHARE                 0x010    RW      4                 bits 4:0, snapshot slots per 16; a value above 16 is stored as 16
-PART_BASE[p]               0x020+4p RW      0x4000 x p        bits 15:0, lowest instrument of partition ``p``
-CHAN_BASE[p][c]            0x040+32p+4c RW  0x4000 x p + 0x1000 x c  bits 15:0, lowest instrument of channel ``c`` (``c`` < 4)
-INGRESS_CORRECTED[l]       0x100+4l RO      0                 words corrected on lane ``l`` (0 to 4)
-INGRESS_DROP_ECC[l]        0x120+4l RO      0                 uncorrectable words dropped on lane ``l``
-INGRESS_DROP_ORDER[s]      0x140+4s RO      0                 backward words dropped on shard ``s`` (0 to 3)
-INGRESS_DROP_RANGE[l]      0x150+4l RO      0                 words below ``PART_BASE[0]`` on lane ``l``
-QUEUE_CORRECTED[p]         0x180+4p RO      0                 read-path corrections in partition ``p``
-QUEUE_DROP_ECC[p]          0x190+4p RO      0                 uncorrectable words discarded in partition ``p``
-PUBLISHED                  0x1A0    RO      0                 messages transferred to the PHY, low 32 bits
-=========================  =======  ======  ================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 8 20 44
+
+   * - register
+     - offset
+     - access
+     - reset
+     - description
+   * - ID
+     - 0x000
+     - RO
+     - 0x4E534551
+     - identification
+   * - CTRL
+     - 0x004
+     - RW
+     - 0x00000001
+     - bit 0 ENABLE; bit 1 APPLY (write 1 to apply the bases, reads 0)
+   * - STATUS
+     - 0x008
+     - RO
+     - 0
+     - bit 0 APPLY_PENDING; bit 1 MAIN_READY
+   * - SHARD_MASK
+     - 0x00C
+     - RW
+     - 0
+     - bits 3:0, shard s left out of every release check
+   * - SNAP_SHARE
+     - 0x010
+     - RW
+     - 4
+     - bits 4:0, snapshot slots per 16; a value above 16 is stored as 16
+   * - PART_BASE[p]
+     - 0x020 + 4p
+     - RW
+     - 0x4000 x p
+     - bits 15:0, lowest instrument of partition p
+   * - CHAN_BASE[p][c]
+     - 0x040 + 32p + 4c
+     - RW
+     - 0x4000 x p + 0x1000 x c
+     - bits 15:0, lowest instrument of local channel c (c < 4)
+   * - INGRESS_CORRECTED[l]
+     - 0x100 + 4l
+     - RO
+     - 0
+     - words corrected on lane l (0 to 4)
+   * - INGRESS_DROP_ECC[l]
+     - 0x120 + 4l
+     - RO
+     - 0
+     - uncorrectable words dropped on lane l
+   * - INGRESS_DROP_ORDER[s]
+     - 0x140 + 4s
+     - RO
+     - 0
+     - backward words dropped on shard s (0 to 3)
+   * - INGRESS_DROP_RANGE[l]
+     - 0x150 + 4l
+     - RO
+     - 0
+     - words below PART_BASE[0] on lane l
+   * - QUEUE_CORRECTED[p]
+     - 0x180 + 4p
+     - RO
+     - 0
+     - read-path corrections in partition p
+   * - QUEUE_DROP_ECC[p]
+     - 0x190 + 4p
+     - RO
+     - 0
+     - uncorrectable words discarded in partition p
+   * - PUBLISHED
+     - 0x1A0
+     - RO
+     - 0
+     - messages transferred to the PHY, low 32 bits
 
 The counters live in the main domain, wrap at 2^32 and clear at a main reset.
 The register block refreshes its copy of them continuously over the
