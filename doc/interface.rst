@@ -202,9 +202,9 @@ every record.
 Stamping
 ~~~~~~~~
 
-A record's local channel is the highest ``c`` below ``CHANNELS`` (4) whose
+A record's local channel is the highest ``c`` below ``CHANNELS`` (2) whose
 ``CHAN_BASE[p][c]`` is at most the instrument, or 0 when the instrument is
-below ``CHAN_BASE[p][0]``. Each of the 16 channels (4 partitions by 4 local
+below ``CHAN_BASE[p][0]``. Each of the 8 channels (4 partitions by 2 local
 channels) has a 62-bit sequence number that counts deltas and snapshots
 together. The first record of a channel after a main reset carries 0, and
 each later one carries one more. The top stamps the global sequence number in
@@ -254,7 +254,7 @@ lane_pause          out  5      queue ``l`` asks its lane to stop sending events
 rec_valid           out  1      a record in ``rec_data``
 rec_data            out  192    record, partition index 0
 rec_credit          in   1      one pulse per return buffer entry freed
-cfg_chan_base       in   64     ``CHAN_BASE`` of this partition, channel ``c`` in bits ``16*c +: 16``
+cfg_chan_base       in   32     ``CHAN_BASE`` of this partition, channel ``c`` in bits ``16*c +: 16``
 cfg_snap_share      in   5      ``SNAP_SHARE``
 cfg_shard_mask      in   4      ``SHARD_MASK``
 part_idle           out  1      every queue and pipeline stage is empty
@@ -350,8 +350,8 @@ returns the new value.
    * - CHAN_BASE[p][c]
      - 0x040 + 32p + 4c
      - RW
-     - 0x4000 x p + 0x1000 x c
-     - bits 15:0, lowest instrument of local channel c (c < 4)
+     - 0x4000 x p + 0x2000 x c
+     - bits 15:0, lowest instrument of local channel c (c < 2)
    * - INGRESS_CORRECTED[l]
      - 0x100 + 4l
      - RO

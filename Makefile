@@ -1,0 +1,102 @@
+LEVEL ?= channel_group
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
+include flow/config/$(LEVEL).mk
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+B := build/$(LEVEL)
+export LEVEL FLOW_HOME RTL SDC THREADS
+export BUILD_DIR := $(B)
+
+.PHONY: all synth floorplan pdn place abstract ci model clean-level FORCE
+.DELETE_ON_ERROR:
+
+all:
+	$(MAKE) place LEVEL=channel_group
+	$(MAKE) place LEVEL=nabarlek_seq
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+place: $(B)/4_place.odb
+abstract: $(B)/abstract/$(TOP).lef
+
+ci:
+	$(MAKE) place LEVEL=channel_group
+
+model:
+	model/run.sh
+
+# INPUT HASHES
+# A stage reruns when the content of one of its inputs changes, never on a
+# date alone, because the build folder outlives the checkout. Each hash file
+# is rewritten only when its value changes, and each stage depends on its
+# hash file and on the stage before it.
+TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version; $(KLAYOUT) -v)
+SDC_FILES = $(wildcard constraints/$(TOP)*.sdc)
+COMMON = Makefile flow/config/$(LEVEL).mk flow/config/$(LEVEL).tcl
+
+define hash
+	@mkdir -p $(dir $@) $(B)/logs $(B)/reports
+	@{ echo "$(TOOLS) $(2)"; sha256sum $(1); } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(B)/hash/synth: FORCE
+	$(call hash,$(COMMON) flow/synth.tcl $(RTL),$(TOP))
+
+$(B)/hash/floorplan: $(B)/hash/synth FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(SDC_FILES) $(PARTITION_HASH),)
+
+$(B)/hash/pdn: $(B)/hash/floorplan FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/pdn.tcl flow/pdn_$(LEVEL).tcl,)
+
+$(B)/hash/place: $(B)/hash/pdn FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/place.tcl flow/reports.tcl flow/layout_image.py $(SDC_FILES),)
+
+$(B)/hash/abstract: $(B)/hash/place FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/abstract.tcl $(SDC_FILES),)
+
+ifdef PARTITION
+PARTITION_HASH := build/$(PARTITION)/hash/abstract
+$(PARTITION_HASH): FORCE
+	$(MAKE) abstract LEVEL=$(PARTITION)
+endif
+
+# STAGES
+# Each stage keeps its log, and its run time and peak memory in a .time file.
+TIMED = /usr/bin/time -f "%e s %M kB" -o $(B)/logs/$(basename $(notdir $@)).time
+OPENROAD_RUN = $(TIMED) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+  -log $(B)/logs/$(basename $(notdir $@)).log
+
+$(B)/1_synth.v: $(B)/hash/synth
+	rm -f $@
+	$(TIMED) $(YOSYS) -c flow/synth.tcl -l $(B)/logs/1_synth.log > /dev/null
+	cat $(B)/reports/synth_cells.txt
+
+$(B)/2_floorplan.odb: $(B)/hash/floorplan $(B)/1_synth.v
+	rm -f $@
+	$(OPENROAD_RUN) flow/floorplan.tcl > /dev/null
+
+$(B)/3_pdn.odb: $(B)/hash/pdn $(B)/2_floorplan.odb
+	rm -f $@
+	$(OPENROAD_RUN) flow/pdn.tcl > /dev/null
+
+$(B)/4_place.odb: $(B)/hash/place $(B)/3_pdn.odb
+	rm -f $@
+	$(OPENROAD_RUN) flow/place.tcl > /dev/null
+	cat $(B)/reports/4_place_summary.txt
+
+$(B)/abstract/$(TOP).lef: $(B)/hash/abstract $(B)/4_place.odb
+	rm -f $@
+	mkdir -p $(dir $@)
+	$(OPENROAD_RUN) flow/abstract.tcl > /dev/null
+
+clean-level:
+	rm -rf $(B)

@@ -1,0 +1,563 @@
+-- Ordering protocol of Nabarlek-SEQ as messages between lanes and partitions.
+
+-- SIZES
+const
+  SHARD_COUNT: 2;
+  PART_COUNT: 2;
+  QUEUE_DEPTH: 2;
+  SPINE_DEPTH: 1;
+  LAST_TS: 2;
+  END_TS: 3;                -- closing heartbeat, later than every event
+  MASK_CHANGES: 2;          -- mask writes left to the environment
+
+type
+  shard_t: 0..SHARD_COUNT-1;
+  part_t: 0..PART_COUNT-1;
+  ts_t: 0..END_TS;
+  instr_t: 0..2;
+  slot_t: 0..SPINE_DEPTH-1;
+  entry_t: 0..QUEUE_DEPTH-1;
+  kind_t: enum { EVENT, WATERMARK, MASK_ON, MASK_OFF };
+
+  spine_word_t: record
+    kind: kind_t;
+    ts: ts_t;
+  end;
+
+var
+  -- ENGINES
+  closed: array [shard_t] of boolean;
+  failed: array [shard_t] of boolean;
+  mask_changes: 0..MASK_CHANGES;
+
+  -- LANES
+  lane: array [shard_t] of record
+    masked: boolean;
+    seen: boolean;
+    reference: ts_t;
+    held: boolean;
+    held_ts: ts_t;
+    held_instr: instr_t;
+    drained: boolean;
+    credits: array [part_t] of 0..QUEUE_DEPTH;
+  end;
+
+  -- SPINE
+  spine: array [shard_t] of array [part_t] of record
+    count: 0..SPINE_DEPTH;
+    word: array [slot_t] of spine_word_t;
+  end;
+  returning: array [shard_t] of array [part_t] of 0..QUEUE_DEPTH;
+
+  -- PARTITIONS
+  part: array [part_t] of record
+    masked: array [shard_t] of boolean;
+    seen: array [shard_t] of boolean;
+    watermark: array [shard_t] of ts_t;
+    unmasking: array [shard_t] of boolean;
+    queue: array [shard_t] of record
+      count: 0..QUEUE_DEPTH;
+      entry: array [entry_t] of ts_t;
+    end;
+  end;
+
+  -- APPLY
+  config: 0..1;
+  pending: boolean;
+  latch_valid: boolean;
+  latch: ts_t;
+
+  -- ORDER GHOSTS
+  exempt: array [part_t] of array [shard_t] of boolean;
+  barred: array [part_t] of array [shard_t] of boolean;
+  last_ts: array [part_t] of ts_t;
+  last_shard: array [part_t] of shard_t;
+
+-- ROUTING
+-- Configuration 0 has PART_BASE (0, 1) and configuration 1 has (1, 2), so
+-- instrument 1 moves between partitions and instrument 0 falls out of range.
+function route_valid(instr: instr_t): boolean;
+begin
+  return config = 0 | instr >= 1;
+end;
+
+function route(instr: instr_t): part_t;
+begin
+  if config = 0 then
+    if instr = 0 then return 0; else return 1; endif;
+  else
+    if instr = 1 then return 0; else return 1; endif;
+  endif;
+end;
+
+-- SPINE CHANNELS
+function spine_room(s: shard_t): boolean;
+begin
+  for p: part_t do
+    if spine[s][p].count = SPINE_DEPTH then return false; endif;
+  endfor;
+  return true;
+end;
+
+procedure spine_push(s: shard_t; p: part_t; kind: kind_t; ts: ts_t);
+var tail: slot_t;
+begin
+  if spine[s][p].count > 0 then
+    tail := spine[s][p].count - 1;
+  endif;
+
+  -- A watermark behind a watermark replaces it, since only the later one
+  -- can change the partition.
+  if kind = WATERMARK & spine[s][p].count > 0 &
+     spine[s][p].word[tail].kind = WATERMARK then
+    spine[s][p].word[tail].ts := ts;
+    return;
+  endif;
+
+  assert spine[s][p].count < SPINE_DEPTH "spine channel overflow";
+  spine[s][p].word[spine[s][p].count].kind := kind;
+  if kind = EVENT | kind = WATERMARK then
+    spine[s][p].word[spine[s][p].count].ts := ts;
+  endif;
+  spine[s][p].count := spine[s][p].count + 1;
+end;
+
+procedure spine_pop(s: shard_t; p: part_t);
+begin
+  for i: slot_t do
+    if i + 1 < spine[s][p].count then
+      spine[s][p].word[i] := spine[s][p].word[i + 1];
+    endif;
+  endfor;
+  spine[s][p].count := spine[s][p].count - 1;
+  undefine spine[s][p].word[spine[s][p].count];
+end;
+
+procedure broadcast_watermark(s: shard_t; ts: ts_t);
+begin
+  for p: part_t do
+    spine_push(s, p, WATERMARK, ts);
+  endfor;
+end;
+
+procedure send_event(s: shard_t; dest: part_t; ts: ts_t);
+begin
+  assert lane[s].credits[dest] > 0 "event sent without a credit";
+  lane[s].credits[dest] := lane[s].credits[dest] - 1;
+  for p: part_t do
+    if p = dest then
+      spine_push(s, p, EVENT, ts);
+    else
+      spine_push(s, p, WATERMARK, ts);
+    endif;
+  endfor;
+end;
+
+-- INGRESS
+procedure accept(s: shard_t; ts: ts_t; is_event: boolean; instr: instr_t);
+var dest: part_t;
+begin
+  if !lane[s].masked then
+    if lane[s].seen then
+      assert ts >= lane[s].reference "engine sent a backward word";
+    endif;
+    lane[s].seen := true;
+    lane[s].reference := ts;
+  endif;
+
+  if pending & !lane[s].drained then
+    if !latch_valid | ts > latch then
+      lane[s].drained := true;
+    endif;
+  endif;
+
+  if !is_event then
+    broadcast_watermark(s, ts);
+  elsif !route_valid(instr) then
+    broadcast_watermark(s, ts);
+  else
+    dest := route(instr);
+    if (pending & lane[s].drained) | lane[s].credits[dest] = 0 then
+      lane[s].held := true;
+      lane[s].held_ts := ts;
+      lane[s].held_instr := instr;
+      broadcast_watermark(s, ts);
+    else
+      send_event(s, dest, ts);
+    endif;
+  endif;
+end;
+
+function engine_may_send(s: shard_t; ts: ts_t): boolean;
+begin
+  if closed[s] | failed[s] | lane[s].held | !spine_room(s) then
+    return false;
+  endif;
+  if lane[s].seen then
+    return ts >= lane[s].reference;
+  endif;
+  return true;
+end;
+
+-- PARTITION
+function later(ts_a: ts_t; shard_a: shard_t; ts_b: ts_t; shard_b: shard_t): boolean;
+begin
+  return ts_a > ts_b | (ts_a = ts_b & shard_a > shard_b);
+end;
+
+function queue_idle(p: part_t): boolean;
+begin
+  for s: shard_t do
+    if part[p].queue[s].count > 0 then return false; endif;
+  endfor;
+  return true;
+end;
+
+function spine_holds_event(): boolean;
+begin
+  for s: shard_t do
+    for p: part_t do
+      for i: slot_t do
+        if i < spine[s][p].count & spine[s][p].word[i].kind = EVENT then
+          return true;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- Smallest head of partition p as (timestamp, shard), or false when empty.
+function head_shard(p: part_t): shard_t;
+var best: shard_t;
+var found: boolean;
+begin
+  found := false;
+  best := 0;
+  for s: shard_t do
+    if part[p].queue[s].count > 0 then
+      if !found then
+        best := s;
+        found := true;
+      elsif later(part[p].queue[best].entry[0], best,
+                  part[p].queue[s].entry[0], s) then
+        best := s;
+      endif;
+    endif;
+  endfor;
+  return best;
+end;
+
+function releasable(p: part_t): boolean;
+var s: shard_t;
+var t: ts_t;
+begin
+  if queue_idle(p) then return false; endif;
+  s := head_shard(p);
+  t := part[p].queue[s].entry[0];
+
+  for r: shard_t do
+    if !part[p].masked[r] & part[p].queue[r].count = 0 then
+      if !part[p].seen[r] then return false; endif;
+      if !later(part[p].watermark[r], r, t, s) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+procedure observe(p: part_t; r: shard_t; ts: ts_t);
+begin
+  if part[p].masked[r] then return; endif;
+  if part[p].seen[r] then
+    assert ts >= part[p].watermark[r] "watermark moved backwards";
+  endif;
+  part[p].seen[r] := true;
+  part[p].watermark[r] := ts;
+end;
+
+-- ORDER GHOSTS
+procedure settle_ghosts();
+var clean: boolean;
+begin
+  for p: part_t do
+
+    clean := true;
+    for r: shard_t do
+      if barred[p][r] then clean := false; endif;
+    endfor;
+    if clean then
+      undefine last_ts[p];
+      undefine last_shard[p];
+    endif;
+  endfor;
+end;
+
+-- START
+startstate
+begin
+  for s: shard_t do
+    closed[s] := false;
+    failed[s] := false;
+    lane[s].masked := false;
+    lane[s].seen := false;
+    lane[s].held := false;
+    lane[s].drained := false;
+    for p: part_t do
+      lane[s].credits[p] := QUEUE_DEPTH;
+      spine[s][p].count := 0;
+      returning[s][p] := 0;
+    endfor;
+  endfor;
+
+  for p: part_t do
+    for s: shard_t do
+      part[p].masked[s] := false;
+      part[p].seen[s] := false;
+      part[p].unmasking[s] := false;
+      part[p].queue[s].count := 0;
+      exempt[p][s] := false;
+      barred[p][s] := false;
+    endfor;
+  endfor;
+
+  mask_changes := MASK_CHANGES;
+  config := 0;
+  pending := false;
+  latch_valid := false;
+end;
+
+-- ENGINE WORDS
+ruleset s: shard_t; t: ts_t do
+  rule "heartbeat"
+    engine_may_send(s, t)
+  ==>
+  begin
+    accept(s, t, false, 0);
+    if t = END_TS then closed[s] := true; endif;
+    settle_ghosts();
+  end;
+end;
+
+ruleset s: shard_t; t: ts_t; i: instr_t do
+  rule "event"
+    t <= LAST_TS & engine_may_send(s, t)
+  ==>
+  begin
+    accept(s, t, true, i);
+    settle_ghosts();
+  end;
+end;
+
+-- HELD EVENT
+ruleset s: shard_t do
+  rule "send held event"
+    lane[s].held & !(pending & lane[s].drained) & spine_room(s) &
+    (!route_valid(lane[s].held_instr) | lane[s].credits[route(lane[s].held_instr)] > 0)
+  ==>
+  begin
+    if route_valid(lane[s].held_instr) then
+      send_event(s, route(lane[s].held_instr), lane[s].held_ts);
+    endif;
+    lane[s].held := false;
+    undefine lane[s].held_ts;
+    undefine lane[s].held_instr;
+    settle_ghosts();
+  end;
+end;
+
+-- SHARD MASK
+ruleset s: shard_t do
+  rule "mask shard"
+    !lane[s].masked & mask_changes > 0 & spine_room(s)
+  ==>
+  begin
+    mask_changes := mask_changes - 1;
+    lane[s].masked := true;
+    lane[s].seen := false;
+    undefine lane[s].reference;
+    if pending then lane[s].drained := true; endif;
+    for p: part_t do
+      spine_push(s, p, MASK_ON, 0);
+    endfor;
+    settle_ghosts();
+  end;
+
+  rule "unmask shard"
+    lane[s].masked & !failed[s] & mask_changes > 0 & spine_room(s)
+  ==>
+  begin
+    mask_changes := mask_changes - 1;
+    lane[s].masked := false;
+    closed[s] := false;
+    for p: part_t do
+      spine_push(s, p, MASK_OFF, 0);
+    endfor;
+    settle_ghosts();
+  end;
+
+  rule "shard fails"
+    lane[s].masked & !failed[s]
+  ==>
+  begin
+    failed[s] := true;
+  end;
+end;
+
+-- SPINE DELIVERY
+ruleset s: shard_t; p: part_t do
+  rule "deliver spine word"
+    spine[s][p].count > 0
+  ==>
+  var word: spine_word_t;
+  begin
+    word := spine[s][p].word[0];
+    spine_pop(s, p);
+
+    switch word.kind
+    case WATERMARK:
+      observe(p, s, word.ts);
+    case EVENT:
+      assert part[p].queue[s].count < QUEUE_DEPTH "queue overflow";
+      if barred[p][s] then
+        assert !later(last_ts[p], last_shard[p], word.ts, s)
+          "event arrived behind a later release";
+      endif;
+      part[p].queue[s].entry[part[p].queue[s].count] := word.ts;
+      part[p].queue[s].count := part[p].queue[s].count + 1;
+      observe(p, s, word.ts);
+    case MASK_ON:
+      assert !part[p].masked[s] | part[p].unmasking[s] "mask set twice";
+      part[p].unmasking[s] := false;
+      part[p].masked[s] := true;
+      part[p].seen[s] := false;
+      exempt[p][s] := true;
+      barred[p][s] := false;
+      undefine part[p].watermark[s];
+    case MASK_OFF:
+      assert part[p].masked[s] & !part[p].unmasking[s] "mask cleared twice";
+      if part[p].queue[s].count = 0 then
+        part[p].masked[s] := false;
+        exempt[p][s] := false;
+      else
+        part[p].unmasking[s] := true;
+      endif;
+    else
+      error "unexpected spine word";
+    endswitch;
+    settle_ghosts();
+  end;
+end;
+
+-- RELEASE
+ruleset p: part_t do
+  rule "release"
+    releasable(p)
+  ==>
+  var s: shard_t;
+  var t: ts_t;
+  begin
+    s := head_shard(p);
+    t := part[p].queue[s].entry[0];
+
+    if !exempt[p][s] then
+      if barred[p][s] then
+        assert !later(last_ts[p], last_shard[p], t, s) "release out of order";
+      endif;
+      last_ts[p] := t;
+      last_shard[p] := s;
+      for r: shard_t do
+        barred[p][r] := !exempt[p][r];
+      endfor;
+    endif;
+
+    for i: entry_t do
+      if i + 1 < part[p].queue[s].count then
+        part[p].queue[s].entry[i] := part[p].queue[s].entry[i + 1];
+      endif;
+    endfor;
+    part[p].queue[s].count := part[p].queue[s].count - 1;
+    undefine part[p].queue[s].entry[part[p].queue[s].count];
+    if part[p].unmasking[s] & part[p].queue[s].count = 0 then
+      part[p].unmasking[s] := false;
+      part[p].masked[s] := false;
+      exempt[p][s] := false;
+    endif;
+
+    returning[s][p] := returning[s][p] + 1;
+    settle_ghosts();
+  end;
+end;
+
+-- CREDIT RETURN
+ruleset s: shard_t; p: part_t do
+  rule "return credit"
+    returning[s][p] > 0
+  ==>
+  begin
+    assert lane[s].credits[p] < QUEUE_DEPTH "credit beyond the queue depth";
+    returning[s][p] := returning[s][p] - 1;
+    lane[s].credits[p] := lane[s].credits[p] + 1;
+  end;
+end;
+
+-- APPLY
+rule "apply request"
+  !pending & !closed[0] & !closed[1]
+==>
+begin
+  pending := true;
+  latch_valid := false;
+  for s: shard_t do
+    lane[s].drained := lane[s].masked;
+    if lane[s].seen & !lane[s].masked then
+      if !latch_valid then
+        latch := lane[s].reference;
+        latch_valid := true;
+      elsif lane[s].reference > latch then
+        latch := lane[s].reference;
+      endif;
+    endif;
+  endfor;
+end;
+
+rule "apply switch"
+  pending & lane[0].drained & lane[1].drained &
+  queue_idle(0) & queue_idle(1) & !spine_holds_event()
+==>
+begin
+  config := 1 - config;
+  pending := false;
+  latch_valid := false;
+  undefine latch;
+  for s: shard_t do
+    lane[s].drained := false;
+  endfor;
+end;
+
+-- PROPERTIES
+invariant "credits conserved"
+  forall s: shard_t do
+    forall p: part_t do
+      lane[s].credits[p] + returning[s][p] + part[p].queue[s].count +
+      (exists i: slot_t do i < spine[s][p].count & spine[s][p].word[i].kind = EVENT endexists ? 1 : 0)
+      = QUEUE_DEPTH
+    endforall
+  endforall;
+
+liveness "every queued event is released"
+  forall s: shard_t do
+    !lane[s].held &
+    forall p: part_t do
+      part[p].queue[s].count = 0 & spine[s][p].count = 0
+    endforall
+  endforall;
+
+liveness "an apply completes"
+  !pending;
+
+cover "apply held by skew between shards"
+  pending & latch_valid &
+  exists p: part_t do
+    part[p].queue[1].count > 0 & part[p].queue[1].entry[0] = latch &
+    lane[0].seen & lane[0].reference < latch
+  endexists;
