@@ -8,7 +8,7 @@ KLAYOUT ?= klayout
 PYTHON ?= python3
 
 include flow/config/$(LEVEL).mk
-RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL := $(or $(RTL_$(LEVEL)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
 B := build/$(LEVEL)
 export LEVEL FLOW_HOME RTL SDC THREADS
@@ -39,8 +39,8 @@ model:
 # is rewritten only when its value changes, and each stage depends on its
 # hash file and on the stage before it.
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version; $(KLAYOUT) -v)
-SDC_FILES = $(wildcard constraints/$(TOP)*.sdc)
-COMMON = Makefile flow/config/$(LEVEL).mk flow/config/$(LEVEL).tcl
+SDC_FILES = $(sort $(SDC) $(wildcard constraints/$(TOP)*.sdc))
+COMMON = flow/config/$(LEVEL).mk flow/config/$(LEVEL).tcl
 
 define hash
 	@mkdir -p $(dir $@) $(B)/logs $(B)/reports
@@ -48,55 +48,61 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-$(B)/hash/synth: FORCE
-	$(call hash,$(COMMON) flow/synth.tcl $(RTL),$(TOP))
-
-$(B)/hash/floorplan: $(B)/hash/synth FORCE
-	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(SDC_FILES) $(PARTITION_HASH),)
-
-$(B)/hash/pdn: $(B)/hash/floorplan FORCE
-	$(call hash,$(COMMON) $< flow/common.tcl flow/pdn.tcl flow/pdn_$(LEVEL).tcl,)
-
-$(B)/hash/place: $(B)/hash/pdn FORCE
-	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/place.tcl flow/reports.tcl flow/layout_image.py $(SDC_FILES),)
-
-$(B)/hash/abstract: $(B)/hash/place FORCE
-	$(call hash,$(COMMON) $< flow/common.tcl flow/abstract.tcl $(SDC_FILES),)
-
+# The top takes the partition's views, so the partition is brought up to
+# date first and its view hash is one of the top's inputs.
 ifdef PARTITION
 PARTITION_HASH := build/$(PARTITION)/hash/abstract
 $(PARTITION_HASH): FORCE
 	$(MAKE) abstract LEVEL=$(PARTITION)
 endif
 
+$(B)/hash/synth: FORCE
+	$(call hash,$(COMMON) flow/synth.tcl $(RTL),$(TOP))
+
+$(B)/hash/floorplan: $(B)/hash/synth $(PARTITION_HASH) FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(SDC_FILES) $(VIEWS) $(PARTITION_HASH),)
+
+$(B)/hash/pdn: $(B)/hash/floorplan FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/pdn.tcl flow/pdn_$(LEVEL).tcl,)
+
+$(B)/hash/place: $(B)/hash/pdn FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/place.tcl flow/reports.tcl flow/layout_image.py $(SDC_FILES) $(VIEWS),)
+
+$(B)/hash/abstract: $(B)/hash/place FORCE
+	$(call hash,$(COMMON) $< flow/common.tcl flow/abstract.tcl $(SDC_FILES),)
+
 # STAGES
 # Each stage keeps its log, and its run time and peak memory in a .time file.
-TIMED = /usr/bin/time -f "%e s %M kB" -o $(B)/logs/$(basename $(notdir $@)).time
-OPENROAD_RUN = $(TIMED) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-  -log $(B)/logs/$(basename $(notdir $@)).log
+# OpenROAD prints a script's Tcl error on stdout only, so stdout is the log,
+# and its tail is shown when a stage fails.
+STAGE = $(B)/logs/$(basename $(notdir $@))
+TIMED = /usr/bin/time -f "%e s %M kB" -o $(STAGE).time
+OPENROAD_RUN = $(TIMED) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+LOG = > $(STAGE).log 2>&1 || { tail -20 $(STAGE).log; exit 1; }
 
 $(B)/1_synth.v: $(B)/hash/synth
 	rm -f $@
-	$(TIMED) $(YOSYS) -c flow/synth.tcl -l $(B)/logs/1_synth.log > /dev/null
+	$(TIMED) $(YOSYS) -c flow/synth.tcl $(LOG)
 	cat $(B)/reports/synth_cells.txt
 
 $(B)/2_floorplan.odb: $(B)/hash/floorplan $(B)/1_synth.v
 	rm -f $@
-	$(OPENROAD_RUN) flow/floorplan.tcl > /dev/null
+	$(OPENROAD_RUN) flow/floorplan.tcl $(LOG)
 
 $(B)/3_pdn.odb: $(B)/hash/pdn $(B)/2_floorplan.odb
 	rm -f $@
-	$(OPENROAD_RUN) flow/pdn.tcl > /dev/null
+	$(OPENROAD_RUN) flow/pdn.tcl $(LOG)
 
 $(B)/4_place.odb: $(B)/hash/place $(B)/3_pdn.odb
 	rm -f $@
-	$(OPENROAD_RUN) flow/place.tcl > /dev/null
-	cat $(B)/reports/4_place_summary.txt
+	$(OPENROAD_RUN) flow/place.tcl $(LOG)
+	head -3 $(B)/reports/4_place_summary.txt
 
+$(B)/abstract/$(TOP).lef: STAGE = $(B)/logs/5_abstract
 $(B)/abstract/$(TOP).lef: $(B)/hash/abstract $(B)/4_place.odb
 	rm -f $@
 	mkdir -p $(dir $@)
-	$(OPENROAD_RUN) flow/abstract.tcl > /dev/null
+	$(OPENROAD_RUN) flow/abstract.tcl $(LOG)
 
 clean-level:
 	rm -rf $(B)

@@ -5,7 +5,6 @@ const
   SHARD_COUNT: 2;
   PART_COUNT: 2;
   QUEUE_DEPTH: 2;
-  SPINE_DEPTH: 1;
   LAST_TS: 2;
   END_TS: 3;                -- closing heartbeat, later than every event
   MASK_CHANGES: 2;          -- mask writes left to the environment
@@ -15,14 +14,8 @@ type
   part_t: 0..PART_COUNT-1;
   ts_t: 0..END_TS;
   instr_t: 0..2;
-  slot_t: 0..SPINE_DEPTH-1;
   entry_t: 0..QUEUE_DEPTH-1;
-  kind_t: enum { EVENT, WATERMARK, MASK_ON, MASK_OFF };
-
-  spine_word_t: record
-    kind: kind_t;
-    ts: ts_t;
-  end;
+  kind_t: enum { EMPTY, EVENT, WATERMARK, MASK_ON, MASK_OFF };
 
 var
   -- ENGINES
@@ -43,18 +36,19 @@ var
   end;
 
   -- SPINE
+  -- One word in flight from each lane to each partition, which is the skew
+  -- between the partition pairs.
   spine: array [shard_t] of array [part_t] of record
-    count: 0..SPINE_DEPTH;
-    word: array [slot_t] of spine_word_t;
+    kind: kind_t;
+    ts: ts_t;
   end;
-  returning: array [shard_t] of array [part_t] of 0..QUEUE_DEPTH;
 
   -- PARTITIONS
   part: array [part_t] of record
     masked: array [shard_t] of boolean;
+    unmasking: array [shard_t] of boolean;
     seen: array [shard_t] of boolean;
     watermark: array [shard_t] of ts_t;
-    unmasking: array [shard_t] of boolean;
     queue: array [shard_t] of record
       count: 0..QUEUE_DEPTH;
       entry: array [entry_t] of ts_t;
@@ -67,11 +61,11 @@ var
   latch_valid: boolean;
   latch: ts_t;
 
-  -- ORDER GHOSTS
-  exempt: array [part_t] of array [shard_t] of boolean;
-  barred: array [part_t] of array [shard_t] of boolean;
-  last_ts: array [part_t] of ts_t;
-  last_shard: array [part_t] of shard_t;
+-- ORDER
+function later(ts_a: ts_t; shard_a: shard_t; ts_b: ts_t; shard_b: shard_t): boolean;
+begin
+  return ts_a > ts_b | (ts_a = ts_b & shard_a > shard_b);
+end;
 
 -- ROUTING
 -- Configuration 0 has PART_BASE (0, 1) and configuration 1 has (1, 2), so
@@ -90,54 +84,22 @@ begin
   endif;
 end;
 
--- SPINE CHANNELS
+-- SPINE
 function spine_room(s: shard_t): boolean;
 begin
   for p: part_t do
-    if spine[s][p].count = SPINE_DEPTH then return false; endif;
+    if spine[s][p].kind != EMPTY then return false; endif;
   endfor;
   return true;
 end;
 
 procedure spine_push(s: shard_t; p: part_t; kind: kind_t; ts: ts_t);
-var tail: slot_t;
 begin
-  if spine[s][p].count > 0 then
-    tail := spine[s][p].count - 1;
-  endif;
-
-  -- A watermark behind a watermark replaces it, since only the later one
-  -- can change the partition.
-  if kind = WATERMARK & spine[s][p].count > 0 &
-     spine[s][p].word[tail].kind = WATERMARK then
-    spine[s][p].word[tail].ts := ts;
-    return;
-  endif;
-
-  assert spine[s][p].count < SPINE_DEPTH "spine channel overflow";
-  spine[s][p].word[spine[s][p].count].kind := kind;
+  assert spine[s][p].kind = EMPTY "spine word overwritten";
+  spine[s][p].kind := kind;
   if kind = EVENT | kind = WATERMARK then
-    spine[s][p].word[spine[s][p].count].ts := ts;
+    spine[s][p].ts := ts;
   endif;
-  spine[s][p].count := spine[s][p].count + 1;
-end;
-
-procedure spine_pop(s: shard_t; p: part_t);
-begin
-  for i: slot_t do
-    if i + 1 < spine[s][p].count then
-      spine[s][p].word[i] := spine[s][p].word[i + 1];
-    endif;
-  endfor;
-  spine[s][p].count := spine[s][p].count - 1;
-  undefine spine[s][p].word[spine[s][p].count];
-end;
-
-procedure broadcast_watermark(s: shard_t; ts: ts_t);
-begin
-  for p: part_t do
-    spine_push(s, p, WATERMARK, ts);
-  endfor;
 end;
 
 procedure send_event(s: shard_t; dest: part_t; ts: ts_t);
@@ -153,14 +115,21 @@ begin
   endfor;
 end;
 
+procedure hold_event(s: shard_t; ts: ts_t; instr: instr_t);
+begin
+  lane[s].held := true;
+  lane[s].held_ts := ts;
+  lane[s].held_instr := instr;
+  for p: part_t do
+    spine_push(s, p, WATERMARK, ts);
+  endfor;
+end;
+
 -- INGRESS
 procedure accept(s: shard_t; ts: ts_t; is_event: boolean; instr: instr_t);
 var dest: part_t;
 begin
   if !lane[s].masked then
-    if lane[s].seen then
-      assert ts >= lane[s].reference "engine sent a backward word";
-    endif;
     lane[s].seen := true;
     lane[s].reference := ts;
   endif;
@@ -171,23 +140,22 @@ begin
     endif;
   endif;
 
-  if !is_event then
-    broadcast_watermark(s, ts);
-  elsif !route_valid(instr) then
-    broadcast_watermark(s, ts);
+  if !is_event | !route_valid(instr) then
+    for p: part_t do
+      spine_push(s, p, WATERMARK, ts);
+    endfor;
   else
     dest := route(instr);
     if (pending & lane[s].drained) | lane[s].credits[dest] = 0 then
-      lane[s].held := true;
-      lane[s].held_ts := ts;
-      lane[s].held_instr := instr;
-      broadcast_watermark(s, ts);
+      hold_event(s, ts, instr);
     else
       send_event(s, dest, ts);
     endif;
   endif;
 end;
 
+-- The engine keeps its own order, which the lane checks only while the
+-- shard is seen. A masked or unseen shard may start anywhere.
 function engine_may_send(s: shard_t; ts: ts_t): boolean;
 begin
   if closed[s] | failed[s] | lane[s].held | !spine_room(s) then
@@ -200,11 +168,6 @@ begin
 end;
 
 -- PARTITION
-function later(ts_a: ts_t; shard_a: shard_t; ts_b: ts_t; shard_b: shard_t): boolean;
-begin
-  return ts_a > ts_b | (ts_a = ts_b & shard_a > shard_b);
-end;
-
 function queue_idle(p: part_t): boolean;
 begin
   for s: shard_t do
@@ -213,21 +176,6 @@ begin
   return true;
 end;
 
-function spine_holds_event(): boolean;
-begin
-  for s: shard_t do
-    for p: part_t do
-      for i: slot_t do
-        if i < spine[s][p].count & spine[s][p].word[i].kind = EVENT then
-          return true;
-        endif;
-      endfor;
-    endfor;
-  endfor;
-  return false;
-end;
-
--- Smallest head of partition p as (timestamp, shard), or false when empty.
 function head_shard(p: part_t): shard_t;
 var best: shard_t;
 var found: boolean;
@@ -239,8 +187,7 @@ begin
       if !found then
         best := s;
         found := true;
-      elsif later(part[p].queue[best].entry[0], best,
-                  part[p].queue[s].entry[0], s) then
+      elsif later(part[p].queue[best].entry[0], best, part[p].queue[s].entry[0], s) then
         best := s;
       endif;
     endif;
@@ -275,19 +222,31 @@ begin
   part[p].watermark[r] := ts;
 end;
 
--- ORDER GHOSTS
-procedure settle_ghosts();
-var clean: boolean;
+-- A release of (t, s) in partition p is in order when nothing that shard r
+-- can still deliver to p is earlier. A shard that p counts as masked is
+-- exempt until p has applied its unmask.
+procedure check_release_order(p: part_t; s: shard_t; t: ts_t);
 begin
-  for p: part_t do
-
-    clean := true;
-    for r: shard_t do
-      if barred[p][r] then clean := false; endif;
-    endfor;
-    if clean then
-      undefine last_ts[p];
-      undefine last_shard[p];
+  for r: shard_t do
+    if !part[p].masked[r] then
+      for i: entry_t do
+        if i < part[p].queue[r].count then
+          assert !later(t, s, part[p].queue[r].entry[i], r) "release ahead of a queued event";
+        endif;
+      endfor;
+      if spine[r][p].kind = EVENT then
+        assert !later(t, s, spine[r][p].ts, r) "release ahead of an event on the spine";
+      endif;
+      if !lane[r].masked then
+        if lane[r].seen then
+          assert !later(t, s, lane[r].reference, r) "release ahead of the lane's next word";
+        else
+          assert !later(t, s, 0, r) "release while an unseen lane may still send anything";
+        endif;
+        if lane[r].held then
+          assert !later(t, s, lane[r].held_ts, r) "release ahead of a held event";
+        endif;
+      endif;
     endif;
   endfor;
 end;
@@ -304,19 +263,16 @@ begin
     lane[s].drained := false;
     for p: part_t do
       lane[s].credits[p] := QUEUE_DEPTH;
-      spine[s][p].count := 0;
-      returning[s][p] := 0;
+      spine[s][p].kind := EMPTY;
     endfor;
   endfor;
 
   for p: part_t do
     for s: shard_t do
       part[p].masked[s] := false;
-      part[p].seen[s] := false;
       part[p].unmasking[s] := false;
+      part[p].seen[s] := false;
       part[p].queue[s].count := 0;
-      exempt[p][s] := false;
-      barred[p][s] := false;
     endfor;
   endfor;
 
@@ -334,7 +290,6 @@ ruleset s: shard_t; t: ts_t do
   begin
     accept(s, t, false, 0);
     if t = END_TS then closed[s] := true; endif;
-    settle_ghosts();
   end;
 end;
 
@@ -344,7 +299,6 @@ ruleset s: shard_t; t: ts_t; i: instr_t do
   ==>
   begin
     accept(s, t, true, i);
-    settle_ghosts();
   end;
 end;
 
@@ -361,7 +315,6 @@ ruleset s: shard_t do
     lane[s].held := false;
     undefine lane[s].held_ts;
     undefine lane[s].held_instr;
-    settle_ghosts();
   end;
 end;
 
@@ -379,7 +332,6 @@ ruleset s: shard_t do
     for p: part_t do
       spine_push(s, p, MASK_ON, 0);
     endfor;
-    settle_ghosts();
   end;
 
   rule "unmask shard"
@@ -389,10 +341,16 @@ ruleset s: shard_t do
     mask_changes := mask_changes - 1;
     lane[s].masked := false;
     closed[s] := false;
+
+    -- An event held since before the unmask is the first word after it.
+    -- It loads the reference, or a later word could be earlier still.
+    if lane[s].held then
+      lane[s].seen := true;
+      lane[s].reference := lane[s].held_ts;
+    endif;
     for p: part_t do
       spine_push(s, p, MASK_OFF, 0);
     endfor;
-    settle_ghosts();
   end;
 
   rule "shard fails"
@@ -406,49 +364,41 @@ end;
 -- SPINE DELIVERY
 ruleset s: shard_t; p: part_t do
   rule "deliver spine word"
-    spine[s][p].count > 0
+    spine[s][p].kind != EMPTY
   ==>
-  var word: spine_word_t;
   begin
-    word := spine[s][p].word[0];
-    spine_pop(s, p);
-
-    switch word.kind
+    switch spine[s][p].kind
     case WATERMARK:
-      observe(p, s, word.ts);
+      observe(p, s, spine[s][p].ts);
     case EVENT:
       assert part[p].queue[s].count < QUEUE_DEPTH "queue overflow";
-      if barred[p][s] then
-        assert !later(last_ts[p], last_shard[p], word.ts, s)
-          "event arrived behind a later release";
-      endif;
-      part[p].queue[s].entry[part[p].queue[s].count] := word.ts;
+      part[p].queue[s].entry[part[p].queue[s].count] := spine[s][p].ts;
       part[p].queue[s].count := part[p].queue[s].count + 1;
-      observe(p, s, word.ts);
+      observe(p, s, spine[s][p].ts);
     case MASK_ON:
       assert !part[p].masked[s] | part[p].unmasking[s] "mask set twice";
-      part[p].unmasking[s] := false;
       part[p].masked[s] := true;
+      part[p].unmasking[s] := false;
       part[p].seen[s] := false;
-      exempt[p][s] := true;
-      barred[p][s] := false;
       undefine part[p].watermark[s];
     case MASK_OFF:
       assert part[p].masked[s] & !part[p].unmasking[s] "mask cleared twice";
       if part[p].queue[s].count = 0 then
         part[p].masked[s] := false;
-        exempt[p][s] := false;
       else
         part[p].unmasking[s] := true;
       endif;
     else
       error "unexpected spine word";
     endswitch;
-    settle_ghosts();
+    spine[s][p].kind := EMPTY;
+    undefine spine[s][p].ts;
   end;
 end;
 
 -- RELEASE
+-- The credit goes straight back to the lane, since the credit loop latency
+-- belongs to the pipeline model.
 ruleset p: part_t do
   rule "release"
     releasable(p)
@@ -458,17 +408,7 @@ ruleset p: part_t do
   begin
     s := head_shard(p);
     t := part[p].queue[s].entry[0];
-
-    if !exempt[p][s] then
-      if barred[p][s] then
-        assert !later(last_ts[p], last_shard[p], t, s) "release out of order";
-      endif;
-      last_ts[p] := t;
-      last_shard[p] := s;
-      for r: shard_t do
-        barred[p][r] := !exempt[p][r];
-      endfor;
-    endif;
+    check_release_order(p, s, t);
 
     for i: entry_t do
       if i + 1 < part[p].queue[s].count then
@@ -477,36 +417,23 @@ ruleset p: part_t do
     endfor;
     part[p].queue[s].count := part[p].queue[s].count - 1;
     undefine part[p].queue[s].entry[part[p].queue[s].count];
+
     if part[p].unmasking[s] & part[p].queue[s].count = 0 then
       part[p].unmasking[s] := false;
       part[p].masked[s] := false;
-      exempt[p][s] := false;
     endif;
 
-    returning[s][p] := returning[s][p] + 1;
-    settle_ghosts();
-  end;
-end;
-
--- CREDIT RETURN
-ruleset s: shard_t; p: part_t do
-  rule "return credit"
-    returning[s][p] > 0
-  ==>
-  begin
     assert lane[s].credits[p] < QUEUE_DEPTH "credit beyond the queue depth";
-    returning[s][p] := returning[s][p] - 1;
     lane[s].credits[p] := lane[s].credits[p] + 1;
   end;
 end;
 
 -- APPLY
 rule "apply request"
-  !pending & !closed[0] & !closed[1]
+  !pending & forall s: shard_t do !closed[s] endforall
 ==>
 begin
   pending := true;
-  latch_valid := false;
   for s: shard_t do
     lane[s].drained := lane[s].masked;
     if lane[s].seen & !lane[s].masked then
@@ -521,8 +448,10 @@ begin
 end;
 
 rule "apply switch"
-  pending & lane[0].drained & lane[1].drained &
-  queue_idle(0) & queue_idle(1) & !spine_holds_event()
+  pending &
+  forall s: shard_t do lane[s].drained endforall &
+  forall p: part_t do queue_idle(p) endforall &
+  forall s: shard_t do forall p: part_t do spine[s][p].kind != EVENT endforall endforall
 ==>
 begin
   config := 1 - config;
@@ -538,9 +467,8 @@ end;
 invariant "credits conserved"
   forall s: shard_t do
     forall p: part_t do
-      lane[s].credits[p] + returning[s][p] + part[p].queue[s].count +
-      (exists i: slot_t do i < spine[s][p].count & spine[s][p].word[i].kind = EVENT endexists ? 1 : 0)
-      = QUEUE_DEPTH
+      lane[s].credits[p] + part[p].queue[s].count +
+      (spine[s][p].kind = EVENT ? 1 : 0) = QUEUE_DEPTH
     endforall
   endforall;
 
@@ -548,7 +476,7 @@ liveness "every queued event is released"
   forall s: shard_t do
     !lane[s].held &
     forall p: part_t do
-      part[p].queue[s].count = 0 & spine[s][p].count = 0
+      part[p].queue[s].count = 0 & spine[s][p].kind != EVENT
     endforall
   endforall;
 
