@@ -75,7 +75,7 @@ $(B)/hash/abstract: $(B)/hash/place FORCE
 # Each stage keeps its log, and its run time and peak memory in a .time file.
 # OpenROAD prints a script's Tcl error on stdout only, so stdout is the log,
 # and its tail is shown when a stage fails.
-STAGE = $(B)/logs/$(basename $(notdir $@))
+STAGE = $(B)/logs/$(if $(filter %.lef,$@),5_abstract,$(basename $(notdir $@)))
 TIMED = /usr/bin/time -f "%e s %M kB" -o $(STAGE).time
 OPENROAD_RUN = $(TIMED) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOG = > $(STAGE).log 2>&1 || { tail -20 $(STAGE).log; exit 1; }
@@ -98,7 +98,6 @@ $(B)/4_place.odb: $(B)/hash/place $(B)/3_pdn.odb
 	$(OPENROAD_RUN) flow/place.tcl $(LOG)
 	head -3 $(B)/reports/4_place_summary.txt
 
-$(B)/abstract/$(TOP).lef: STAGE = $(B)/logs/5_abstract
 $(B)/abstract/$(TOP).lef: $(B)/hash/abstract $(B)/4_place.odb
 	rm -f $@
 	mkdir -p $(dir $@)

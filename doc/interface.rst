@@ -172,8 +172,10 @@ words are routed the same way.
 
 An engine event that cannot be sent yet (no credit for its queue, its queue
 asks for a pause, or an apply holds it) waits at ingress, and its lane
-broadcasts the event's timestamp as a watermark until it leaves, because every
-later word of that shard is at or past it.
+broadcasts the event's timestamp as a watermark in every cycle until it
+leaves, because every later word of that shard is at or past it. When a lane
+is unmasked while it holds an event, the held event loads the reference and
+sets the seen bit, as the first word after the unmask.
 
 Release order
 ~~~~~~~~~~~~~
@@ -184,8 +186,19 @@ with the smallest timestamp, ties going to the lower shard number. It is
 released once every other unmasked shard ``r`` whose queue in ``p`` is empty
 has been seen and has a watermark later than ``T``, or equal to ``T`` with
 ``r > s``. Words of shard ``r`` that are still on their way into its queue
-count as queued, not as empty. A shard whose seen bit is clear holds every release, unless it
-is masked. A masked shard's queued events are still merged by timestamp.
+count as queued, not as empty. A shard whose seen bit is clear holds every
+release, unless it is masked.
+
+A masked shard's queued events still take part in the minimum, but a masked
+shard's head is released as soon as it is the smallest, with no watermark
+check, so that a failed shard's leftovers can always drain. A mask change
+reaches each partition in step with the lane words (see Configuration at the
+partition). When shard ``r`` is unmasked, partition ``p`` goes on treating it
+as masked until ``r``'s queue in ``p`` is empty, because the returning shard
+starts from a fresh reference and may be earlier than the events it left
+queued. From the unmask on, the partition updates ``r``'s seen bit and
+watermark from every word, so the shard holds releases again as soon as the
+unmask takes effect.
 
 The deltas leaving a partition are therefore exactly the merge of the four
 shards' accepted events routed there, ordered by (timestamp, shard) and by
@@ -197,7 +210,7 @@ interleaves them with deltas in frames of 16 records: in slot ``i`` (0 to 15)
 of a frame, a snapshot is preferred when ``i < SNAP_SHARE`` and a delta
 otherwise. When the preferred kind has nothing ready, the other is taken, so
 no slot goes idle while either kind is ready. The slot counter advances on
-every record.
+every record and starts at slot 0 after a main reset.
 
 Stamping
 ~~~~~~~~
@@ -293,10 +306,13 @@ for each ``rec_credit`` pulse.
 Configuration at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_snap_share`` and ``cfg_shard_mask`` may change in any cycle and act
-from the cycle after they are registered. ``cfg_chan_base`` changes only at an
-apply, while ``part_idle`` is high and no event is in flight towards the
-partition. The partition clears a shard's seen bit while its mask bit is set.
+``cfg_snap_share`` may change in any cycle and acts from the cycle after it
+is registered. ``cfg_shard_mask`` is delayed at the top by the same number of
+stages as the lane data to each partition, so a mask change arrives in step
+with the words that the lane sent around it. ``cfg_chan_base`` changes only at
+an apply, while ``part_idle`` is high and no event is in flight towards the
+partition. The partition clears a shard's seen bit while its mask bit is set,
+and applies an unmask as the Release order section says.
 
 Registers
 ---------
@@ -414,7 +430,9 @@ In the main domain the apply runs in three steps.
    heartbeat passes on, and an event is held at ingress while its timestamp
    goes out as a watermark. Later events of that lane wait behind it. A
    masked lane and the snapshot lane hold their events from the start and are
-   drained at once.
+   drained at once. A lane unmasked while the apply is pending stays drained
+   only if it holds an event later than ``T_latch``; otherwise it drains again
+   like any live lane.
 3. Once every lane is drained and every partition is idle with nothing in
    flight, the new bases switch in one cycle at the top and in every
    partition. The lanes reopen with the held events, which are routed by the
@@ -443,7 +461,11 @@ loaded bases.
 
 A fabric reset (``fabric_rst_n``) alone returns every register to its reset
 value and clears ``STATUS.APPLY_PENDING``, but sends nothing to the main
-domain, which keeps running on the configuration that it holds.
+domain, which keeps running on the configuration that it holds. If the main
+domain is still completing an apply that it took before the fabric reset,
+``STATUS.APPLY_PENDING`` reads 1 again from the first counter refresh after the
+reset (about 16 fabric cycles) until that apply completes, so software can see
+that one is under way.
 ``ahb_hreadyout`` is low while the fabric domain is in reset, and the first
 transfer whose address phase sees it high is served normally. An apply that a
 fabric reset cuts off either completes in the main domain or never starts; in

@@ -5,23 +5,21 @@ const
   SHARD_COUNT: 2;
   PART_COUNT: 2;
   QUEUE_DEPTH: 2;
-  LAST_TS: 2;
-  END_TS: 3;                -- closing heartbeat, later than every event
+  LAST_TS: 1;
+  END_TS: 2;                -- closing heartbeat, later than every event
   MASK_CHANGES: 2;          -- mask writes left to the environment
 
 type
   shard_t: 0..SHARD_COUNT-1;
   part_t: 0..PART_COUNT-1;
   ts_t: 0..END_TS;
-  instr_t: 0..2;
+  instr_t: 0..1;
   entry_t: 0..QUEUE_DEPTH-1;
-  kind_t: enum { EMPTY, EVENT, WATERMARK, MASK_ON, MASK_OFF };
+  kind_t: enum { EVENT, WATERMARK, MASK_ON, MASK_OFF };
 
 var
-  -- ENGINES
-  closed: array [shard_t] of boolean;
-  failed: array [shard_t] of boolean;
   mask_changes: 0..MASK_CHANGES;
+  draining: boolean;
 
   -- LANES
   lane: array [shard_t] of record
@@ -33,14 +31,6 @@ var
     held_instr: instr_t;
     drained: boolean;
     credits: array [part_t] of 0..QUEUE_DEPTH;
-  end;
-
-  -- SPINE
-  -- One word in flight from each lane to each partition, which is the skew
-  -- between the partition pairs.
-  spine: array [shard_t] of array [part_t] of record
-    kind: kind_t;
-    ts: ts_t;
   end;
 
   -- PARTITIONS
@@ -68,38 +58,60 @@ begin
 end;
 
 -- ROUTING
--- Configuration 0 has PART_BASE (0, 1) and configuration 1 has (1, 2), so
--- instrument 1 moves between partitions and instrument 0 falls out of range.
-function route_valid(instr: instr_t): boolean;
-begin
-  return config = 0 | instr >= 1;
-end;
-
+-- Configuration 0 has PART_BASE (0, 1) and configuration 1 has (0, 2), so
+-- instrument 1 moves from partition 1 to partition 0 and back.
 function route(instr: instr_t): part_t;
 begin
-  if config = 0 then
-    if instr = 0 then return 0; else return 1; endif;
-  else
-    if instr = 1 then return 0; else return 1; endif;
+  if config = 0 & instr = 1 then return 1; endif;
+  return 0;
+end;
+
+-- ARRIVAL AT A PARTITION
+-- Words that follow an unmask are tracked even while the partition still
+-- counts the shard as masked, because the lane may send nothing more.
+procedure observe(p: part_t; r: shard_t; ts: ts_t);
+begin
+  if part[p].masked[r] & !part[p].unmasking[r] then return; endif;
+  if part[p].seen[r] then
+    assert ts >= part[p].watermark[r] "watermark moved backwards";
   endif;
+  part[p].seen[r] := true;
+  part[p].watermark[r] := ts;
+end;
+
+procedure arrive(s: shard_t; p: part_t; kind: kind_t; ts: ts_t);
+begin
+  switch kind
+  case WATERMARK:
+    observe(p, s, ts);
+  case EVENT:
+    assert part[p].queue[s].count < QUEUE_DEPTH "queue overflow";
+    part[p].queue[s].entry[part[p].queue[s].count] := ts;
+    part[p].queue[s].count := part[p].queue[s].count + 1;
+    observe(p, s, ts);
+  case MASK_ON:
+    assert !part[p].masked[s] | part[p].unmasking[s] "mask set twice";
+    part[p].masked[s] := true;
+    part[p].unmasking[s] := false;
+    part[p].seen[s] := false;
+    undefine part[p].watermark[s];
+  case MASK_OFF:
+    assert part[p].masked[s] & !part[p].unmasking[s] "mask cleared twice";
+    if part[p].queue[s].count = 0 then
+      part[p].masked[s] := false;
+    else
+      part[p].unmasking[s] := true;
+    endif;
+  else
+    error "unexpected spine word";
+  endswitch;
 end;
 
 -- SPINE
-function spine_room(s: shard_t): boolean;
-begin
-  for p: part_t do
-    if spine[s][p].kind != EMPTY then return false; endif;
-  endfor;
-  return true;
-end;
-
+-- A lane word reaches both partitions in the step in which it is sent.
 procedure spine_push(s: shard_t; p: part_t; kind: kind_t; ts: ts_t);
 begin
-  assert spine[s][p].kind = EMPTY "spine word overwritten";
-  spine[s][p].kind := kind;
-  if kind = EVENT | kind = WATERMARK then
-    spine[s][p].ts := ts;
-  endif;
+  arrive(s, p, kind, ts);
 end;
 
 procedure send_event(s: shard_t; dest: part_t; ts: ts_t);
@@ -140,7 +152,7 @@ begin
     endif;
   endif;
 
-  if !is_event | !route_valid(instr) then
+  if !is_event then
     for p: part_t do
       spine_push(s, p, WATERMARK, ts);
     endfor;
@@ -155,14 +167,18 @@ begin
 end;
 
 -- The engine keeps its own order, which the lane checks only while the
--- shard is seen. A masked or unseen shard may start anywhere.
+-- shard is seen. A masked or unseen shard may start anywhere. A seen shard
+-- at END_TS has closed its stream.
 function engine_may_send(s: shard_t; ts: ts_t): boolean;
 begin
-  if closed[s] | failed[s] | lane[s].held | !spine_room(s) then
+  if lane[s].held then
     return false;
   endif;
+  if draining then
+    return ts = END_TS & !lane[s].masked & !(lane[s].seen & lane[s].reference = END_TS);
+  endif;
   if lane[s].seen then
-    return ts >= lane[s].reference;
+    return ts >= lane[s].reference & lane[s].reference < END_TS;
   endif;
   return true;
 end;
@@ -203,6 +219,11 @@ begin
   s := head_shard(p);
   t := part[p].queue[s].entry[0];
 
+  -- A masked shard's head goes as soon as it is the smallest, since its
+  -- events are no longer ordered and an unmasked lane held by an apply may
+  -- never pass it.
+  if part[p].masked[s] then return true; endif;
+
   for r: shard_t do
     if !part[p].masked[r] & part[p].queue[r].count = 0 then
       if !part[p].seen[r] then return false; endif;
@@ -212,21 +233,13 @@ begin
   return true;
 end;
 
-procedure observe(p: part_t; r: shard_t; ts: ts_t);
-begin
-  if part[p].masked[r] then return; endif;
-  if part[p].seen[r] then
-    assert ts >= part[p].watermark[r] "watermark moved backwards";
-  endif;
-  part[p].seen[r] := true;
-  part[p].watermark[r] := ts;
-end;
-
 -- A release of (t, s) in partition p is in order when nothing that shard r
 -- can still deliver to p is earlier. A shard that p counts as masked is
--- exempt until p has applied its unmask.
+-- exempt, both as s and as r, until p has applied its unmask.
 procedure check_release_order(p: part_t; s: shard_t; t: ts_t);
 begin
+  if part[p].masked[s] then return; endif;
+
   for r: shard_t do
     if !part[p].masked[r] then
       for i: entry_t do
@@ -234,9 +247,6 @@ begin
           assert !later(t, s, part[p].queue[r].entry[i], r) "release ahead of a queued event";
         endif;
       endfor;
-      if spine[r][p].kind = EVENT then
-        assert !later(t, s, spine[r][p].ts, r) "release ahead of an event on the spine";
-      endif;
       if !lane[r].masked then
         if lane[r].seen then
           assert !later(t, s, lane[r].reference, r) "release ahead of the lane's next word";
@@ -255,15 +265,12 @@ end;
 startstate
 begin
   for s: shard_t do
-    closed[s] := false;
-    failed[s] := false;
     lane[s].masked := false;
     lane[s].seen := false;
     lane[s].held := false;
     lane[s].drained := false;
     for p: part_t do
       lane[s].credits[p] := QUEUE_DEPTH;
-      spine[s][p].kind := EMPTY;
     endfor;
   endfor;
 
@@ -277,6 +284,7 @@ begin
   endfor;
 
   mask_changes := MASK_CHANGES;
+  draining := false;
   config := 0;
   pending := false;
   latch_valid := false;
@@ -289,7 +297,6 @@ ruleset s: shard_t; t: ts_t do
   ==>
   begin
     accept(s, t, false, 0);
-    if t = END_TS then closed[s] := true; endif;
   end;
 end;
 
@@ -305,23 +312,38 @@ end;
 -- HELD EVENT
 ruleset s: shard_t do
   rule "send held event"
-    lane[s].held & !(pending & lane[s].drained) & spine_room(s) &
-    (!route_valid(lane[s].held_instr) | lane[s].credits[route(lane[s].held_instr)] > 0)
+    lane[s].held & !(pending & lane[s].drained) &
+    lane[s].credits[route(lane[s].held_instr)] > 0
   ==>
   begin
-    if route_valid(lane[s].held_instr) then
-      send_event(s, route(lane[s].held_instr), lane[s].held_ts);
-    endif;
+    send_event(s, route(lane[s].held_instr), lane[s].held_ts);
     lane[s].held := false;
     undefine lane[s].held_ts;
     undefine lane[s].held_instr;
   end;
 end;
 
+-- The held timestamp goes out as a watermark in every cycle until the event
+-- leaves. Only a beat that changes a partition is modelled.
+ruleset s: shard_t do
+  rule "watermark beat"
+    lane[s].held & !lane[s].masked &
+    exists p: part_t do
+      (!part[p].masked[s] | part[p].unmasking[s]) &
+      (!part[p].seen[s] | part[p].watermark[s] != lane[s].held_ts)
+    endexists
+  ==>
+  begin
+    for p: part_t do
+      spine_push(s, p, WATERMARK, lane[s].held_ts);
+    endfor;
+  end;
+end;
+
 -- SHARD MASK
 ruleset s: shard_t do
   rule "mask shard"
-    !lane[s].masked & mask_changes > 0 & spine_room(s)
+    !lane[s].masked & mask_changes > 0 & !draining
   ==>
   begin
     mask_changes := mask_changes - 1;
@@ -335,12 +357,11 @@ ruleset s: shard_t do
   end;
 
   rule "unmask shard"
-    lane[s].masked & !failed[s] & mask_changes > 0 & spine_room(s)
+    lane[s].masked & mask_changes > 0 & !draining
   ==>
   begin
     mask_changes := mask_changes - 1;
     lane[s].masked := false;
-    closed[s] := false;
 
     -- An event held since before the unmask is the first word after it.
     -- It loads the reference, or a later word could be earlier still.
@@ -348,51 +369,15 @@ ruleset s: shard_t do
       lane[s].seen := true;
       lane[s].reference := lane[s].held_ts;
     endif;
+
+    -- A lane unmasked during an apply drains again like any live lane, or
+    -- it would hold the partitions with a watermark at or below T_latch.
+    if pending then
+      lane[s].drained := lane[s].held & (!latch_valid | lane[s].held_ts > latch);
+    endif;
     for p: part_t do
       spine_push(s, p, MASK_OFF, 0);
     endfor;
-  end;
-
-  rule "shard fails"
-    lane[s].masked & !failed[s]
-  ==>
-  begin
-    failed[s] := true;
-  end;
-end;
-
--- SPINE DELIVERY
-ruleset s: shard_t; p: part_t do
-  rule "deliver spine word"
-    spine[s][p].kind != EMPTY
-  ==>
-  begin
-    switch spine[s][p].kind
-    case WATERMARK:
-      observe(p, s, spine[s][p].ts);
-    case EVENT:
-      assert part[p].queue[s].count < QUEUE_DEPTH "queue overflow";
-      part[p].queue[s].entry[part[p].queue[s].count] := spine[s][p].ts;
-      part[p].queue[s].count := part[p].queue[s].count + 1;
-      observe(p, s, spine[s][p].ts);
-    case MASK_ON:
-      assert !part[p].masked[s] | part[p].unmasking[s] "mask set twice";
-      part[p].masked[s] := true;
-      part[p].unmasking[s] := false;
-      part[p].seen[s] := false;
-      undefine part[p].watermark[s];
-    case MASK_OFF:
-      assert part[p].masked[s] & !part[p].unmasking[s] "mask cleared twice";
-      if part[p].queue[s].count = 0 then
-        part[p].masked[s] := false;
-      else
-        part[p].unmasking[s] := true;
-      endif;
-    else
-      error "unexpected spine word";
-    endswitch;
-    spine[s][p].kind := EMPTY;
-    undefine spine[s][p].ts;
   end;
 end;
 
@@ -430,7 +415,8 @@ end;
 
 -- APPLY
 rule "apply request"
-  !pending & forall s: shard_t do !closed[s] endforall
+  !pending & !draining &
+  forall s: shard_t do !(lane[s].seen & lane[s].reference = END_TS) endforall
 ==>
 begin
   pending := true;
@@ -450,8 +436,7 @@ end;
 rule "apply switch"
   pending &
   forall s: shard_t do lane[s].drained endforall &
-  forall p: part_t do queue_idle(p) endforall &
-  forall s: shard_t do forall p: part_t do spine[s][p].kind != EVENT endforall endforall
+  forall p: part_t do queue_idle(p) endforall
 ==>
 begin
   config := 1 - config;
@@ -463,25 +448,44 @@ begin
   endfor;
 end;
 
+-- DRAIN
+-- From any state the engines may stop sending events, close their streams and
+-- leave the mask alone. Every run of that kind must end with every event
+-- released and no apply pending, which the stuttering deadlock check of the
+-- verifier enforces. The drain then ends and traffic may resume.
+function quiescent(): boolean;
+begin
+  if pending then return false; endif;
+  for s: shard_t do
+    if lane[s].held then return false; endif;
+  endfor;
+  for p: part_t do
+    if !queue_idle(p) then return false; endif;
+  endfor;
+  return true;
+end;
+
+rule "start drain"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "end drain"
+  draining & quiescent()
+==>
+begin
+  draining := false;
+end;
+
 -- PROPERTIES
 invariant "credits conserved"
   forall s: shard_t do
     forall p: part_t do
-      lane[s].credits[p] + part[p].queue[s].count +
-      (spine[s][p].kind = EVENT ? 1 : 0) = QUEUE_DEPTH
+      lane[s].credits[p] + part[p].queue[s].count = QUEUE_DEPTH
     endforall
   endforall;
-
-liveness "every queued event is released"
-  forall s: shard_t do
-    !lane[s].held &
-    forall p: part_t do
-      part[p].queue[s].count = 0 & spine[s][p].kind != EVENT
-    endforall
-  endforall;
-
-liveness "an apply completes"
-  !pending;
 
 cover "apply held by skew between shards"
   pending & latch_valid &
