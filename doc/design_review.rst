@@ -22,118 +22,118 @@ has run and passed on the current design.
      - serious
      - Writes take the port when the buffer would overflow, and credits count the whole capacity less the worst case
      - pipeline model; bench run skew (hot shard, snapshot burst at share 4)
-     - open
+     - passed (pipeline model, bench skew)
    * - R2
      - The egress queue drops a message that already holds a global sequence number after a throttle burst
      - serious
      - An occupied write flop counts as full, and the arbiter grants only while the egress can take a message
      - bench runs workload and skew with throttle bursts
-     - open
+     - passed (bench workload and skew)
    * - R3
      - Four-entry return buffers are shorter than the 6-cycle credit loop, so one hot partition publishes well under 200 Gb/s
      - serious
      - 8 entries, with the loop stated in cycles in the design plan
      - bench run skew (a message in every ready cycle)
-     - open
+     - passed (bench skew, 200.001 Gb/s)
    * - R4
      - Equal timestamps in one shard were dropped, and a release at or past T could send (T, 2) ahead of a later (T, 0)
      - serious
      - Only backward words are dropped, and (T, s) is released when every empty shard r is past T, or at T with r > s
      - message model; bench run errors (equal timestamps of one shard over two partitions)
-     - open
+     - passed (message model, bench errors)
    * - R5
      - A fixed reference timestamp after reset drops half of all timestamps as backward
      - serious
      - A seen bit per shard. The first word loads the reference, and an unseen shard holds every release
      - bench run resets (timestamps far from zero)
-     - open
+     - passed (bench resets)
    * - R6
      - A toggle-based apply breaks when one domain resets alone
      - serious
      - A four-phase handshake from a held shadow copy. Each side takes its reference from the other during either reset, and main reloads after its own reset
      - bench run resets (apply cut off by each reset); sign-off crossings
-     - open
+     - bench passed; crossings not run
    * - R7
      - Bases changed under traffic misorder an instrument that moves partitions
      - serious
      - Bases switch only with the datapath empty, and lanes hold and send watermarks meanwhile
      - message model; bench run config (apply under traffic)
-     - open
+     - passed (message model, bench config)
    * - R8
      - The top needs about 28,000 cells against the requirements' estimate of 15,000
      - serious
      - The planned size is corrected at the first synthesis and no function is cut
      - first synthesis cell counts in the run records
-     - open
+     - open: top 47,035 logic cells against 45,000
    * - R9
      - A 60 um spine breaks a literal reading of the 12 um channel limit, but 12 um holds only 770 tracks for about 1,400 wires
      - serious
      - The limit applies to the gaps within a pair, and the spine is a top-level region
      - floorplan check at the top; top congestion map
-     - open
+     - not run
    * - R10
      - PHY ready hold binds at SS, where a 130 ps FF branch is 235 ps
      - minor
      - Ready capture latency at most about 125 ps at SS, or delay on the input
      - sign-off hold slack at SS and FF on the ready path
-     - open
+     - not run
    * - R11
      - The local channel index alone cannot tell channel 1 of two partitions apart
      - minor
      - A 10-bit header with a partition index filled in at grant, and a 62-bit channel sequence
      - bench scoreboard (gap check on every channel)
-     - open
+     - passed (bench)
    * - R12
      - Scan flops behind tx_valid and the ready outputs toggle in shift mode and keep shifted values after it
      - minor
      - Forced low under test_mode and until the next main reset
      - scan flush simulation; four-state reset simulation; bench run resets (test mode excursion)
-     - open
+     - passed (reset run, partition scan flush, bench resets); top flush not run
    * - R13
      - A failed shard that sends nothing holds every partition
      - minor
      - A shard mask register
      - bench run config (masked shard)
-     - open
+     - passed (bench config)
    * - R14
      - The PHY draws 6.7 W/mm2 and shares its footprint with the AVDD bumps
      - minor
      - VDD bumps over and beside the PHY get their own pitch
      - sign-off ir at the top
-     - open
+     - not run
    * - S1
      - An apply hangs when one shard is ahead of another, because the held shard's watermark never passes the other's queued event
      - serious
      - The latest accepted timestamp is latched at the apply. Lanes send words up to it and hold only later ones
      - message model; bench run config (shard ahead)
-     - open
+     - passed (message model, bench config)
    * - S2
      - The lane ports have no clock of known phase to clk_main, which the PHY divides internally
      - serious
      - clk_main_out forwards the main clock from the trunk's west end, and the lanes are timed against it
      - sign-off timing on the lane ports; own check of clk_main_out against the mean arrival
-     - open
+     - port added; timing not run
    * - S3
      - A captured tx_ready loses one message and repeats another at every PHY stall
      - serious
      - A transfer is valid and ready at the same edge. The raw ready drives the output register and the captured copy only the stages upstream
      - bench runs workload and skew against a same-edge PHY model
-     - open
+     - passed (bench workload and skew)
    * - S4
      - A spilled event queue settles at half rate and never recovers
      - serious
      - A spilled queue pauses its lane until it has drained to bypass
      - pipeline model; bench run skew
-     - open
+     - passed (pipeline model, bench skew)
    * - S5
      - Events accepted right after a main reset use the reset bases
      - serious
      - Ready stays low until the main domain has loaded the registers
      - bench run resets (programmed bases, access in the first ready cycle)
-     - open
+     - passed (bench resets)
    * - S6
      - A shard unmasked after more than 2^47 ticks has its events dropped and its stale watermark releases others early
      - minor
      - Seen bits are held clear while a shard is masked, at ingress and in every partition
      - bench run config (unmask after a long gap)
-     - open
+     - passed (bench config)

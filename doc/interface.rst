@@ -245,7 +245,9 @@ partition and one shard.
 
 An event released on arrival (every other shard's watermark already past it)
 reaches the PHY at most 18 cycles after the edge at which its lane accepted
-it, with no other traffic. The planned count is 13.
+it, with no other traffic. The planned count is 13. A word whose correctable
+error lies in its timestamp or instrument takes one cycle more, because it is
+checked and routed again after the correction.
 
 Partition ports
 ---------------
@@ -278,7 +280,9 @@ scan_in             in   8      chain inputs
 scan_out            out  8      chain outputs
 ==================  ===  =====  ================================================
 
-A valid word with its hit bit clear only advances the shard's watermark. The
+A valid word with its hit bit clear only advances the shard's watermark. On
+the snapshot lane ``lane_valid[4]`` is high only together with a hit, since
+snapshot words carry no watermark. The
 lane data is a corrected codeword with consistent check bits, and the
 partition corrects it again when it reads it from its SRAM. A word that fails
 there as uncorrectable is discarded, counted through ``err_dropped`` and its
@@ -405,6 +409,8 @@ returns the new value.
      - messages transferred to the PHY, low 32 bits
 
 The counters live in the main domain, wrap at 2^32 and clear at a main reset.
+After a fabric reset they read 0 until the first refresh, about 16 fabric
+cycles later.
 The register block refreshes its copy of them continuously over the
 configuration crossing, so a read returns a value at most 64 fabric cycles
 old. ``STATUS.MAIN_READY`` is 1 while the main domain is out of reset and has
@@ -424,7 +430,8 @@ values are not affected, and the new ones take effect with the next apply.
 In the main domain the apply runs in three steps.
 
 1. The main domain records ``T_latch``, the latest timestamp accepted so far
-   from any seen, unmasked shard.
+   (events and heartbeats) from any seen, unmasked shard. With no such shard,
+   every word counts as later than ``T_latch``.
 2. Each engine lane keeps sending its words up to and including ``T_latch``.
    The first word later than ``T_latch`` marks the lane as drained: a
    heartbeat passes on, and an event is held at ingress while its timestamp
@@ -439,7 +446,11 @@ In the main domain the apply runs in three steps.
    new bases, and ``STATUS.APPLY_PENDING`` clears.
 
 Every event routed under the old bases is therefore published before any event
-routed under the new ones, on every channel. The apply completes once every
+routed under the new ones, on every channel. An apply that reaches the main
+domain while an earlier one is still draining (possible only after a fabric
+reset) replaces the earlier one's bases, and both complete at one switch.
+``STATUS.APPLY_PENDING`` reads 1 from the address phase right after the APPLY
+write. The apply completes once every
 unmasked shard has sent a word later than ``T_latch``. A shard that sends
 nothing holds it, and must be masked.
 
@@ -457,7 +468,10 @@ ends, the main domain loads the current value of every register, the bases
 included, as if applied; ``STATUS.APPLY_PENDING`` then clears if it was set.
 ``eng_ready`` and ``snap_ready`` stay low until that load is complete, and a
 word offered in the first cycle with ready high is accepted and routed by the
-loaded bases.
+loaded bases. An APPLY written before the reset and not yet sent is dropped,
+since the reload carries the current bases anyway. These outputs and
+``tx_valid`` come from flops, so they can still hold their old value at the
+first edge after a reset is asserted, and are low from the edge after it.
 
 A fabric reset (``fabric_rst_n``) alone returns every register to its reset
 value and clears ``STATUS.APPLY_PENDING``, but sends nothing to the main
