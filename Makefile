@@ -105,3 +105,4 @@ $(B)/abstract/$(TOP).lef: $(B)/hash/abstract $(B)/4_place.odb
 
 clean-level:
 	rm -rf $(B)
+include flow/backend.mk

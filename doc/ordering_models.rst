@@ -344,7 +344,7 @@ within ``PAUSE_SLACK`` words, so we do not rely on it for loss.
 
 Rule: ``QUEUE_CREDITS`` must not exceed the write buffer and SRAM entries of a
 queue. The prefetch, with its read in flight, is the margin. The package value
-of 256 meets this for any write buffer, since the SRAM alone holds 256.
+of 257 (one write flop and 256 SRAM entries) meets this.
 
 Bench case: a hot shard that spills its queue while the merge releases it at
 one per cycle, with the lane sending whenever it holds a credit and is not
