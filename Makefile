@@ -27,8 +27,10 @@ pdn: $(B)/3_pdn.odb
 place: $(B)/4_place.odb
 abstract: $(B)/abstract/$(TOP).lef
 
+# The CI checks: function, the partition through placement, early sign-off
+# of both levels and the project's own scripts.
 ci:
-	$(MAKE) place LEVEL=channel_group
+	tclsh scripts/ci.tcl
 
 model:
 	model/run.sh

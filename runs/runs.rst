@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run that decided something. Setup and hold are at SS with 5%
+OCV unless the row says otherwise. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - 01 first synthesis
+     - channel_group
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,851 um2 cells
+   * - 02 first placement
+     - channel_group
+     - placement
+     - +138
+     - 0
+     - -
+     - 0
+     - -
+     - 22,255 um2 core, 51.3%
+   * - 02 first placement
+     - nabarlek_seq
+     - placement
+     - +11.7
+     - 0
+     - -
+     - 0
+     - -
+     - 530 x 302.4 um die, 73.3%
