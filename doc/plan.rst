@@ -14,7 +14,193 @@ power and the budgets behind them.
 Levels
 ------
 
-===.. list-table::
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - nabarlek_seq
+     - 1
+     - ingress, spine, return buffers, arbiter, egress, PHY interface, registers
+   * - partition
+     - channel_group
+     - 4
+     - five event queues, merge, snapshot mix, stamp, record output
+   * - black box
+     - serdes_phy
+     - 1
+     - two 106.25 Gb/s lanes with PCS and FEC
+   * - SRAM
+     - fakeram_256x128
+     - 20
+     - one per event queue, behind sram_256x128
+   * - SRAM
+     - fakeram7_64x256
+     - 1
+     - egress queue, behind sram_64x256
+
+Every kit cell that the RTL names sits behind a wrapper: ``sram_256x128``,
+``sram_64x256``, ``clock_gate``, ``clock_mux``, ``sync_bit`` and
+``reset_sync``.
+
+The first synthesis of the partition gave 29,954 cells with four local
+channels and 28,723 with two. ``CHANNELS`` is 2, the value that comes nearest
+the planned 24,000 cells per partition, and the planned size is corrected to
+about 29,000 cells. The top synthesizes to about 50,700 cells, against the
+plan's 28,000 (see Open items).
+
+Data path
+---------
+
+The data flows west to east. The lanes enter on the west edge, the partitions
+hang off a central east-west spine, and the PHY sits on the east edge.
+
+Top
+~~~
+
+* ``lane_ingress`` (five, four engine lanes and the snapshot lane). A skid
+  buffer registers the port and its ready. The SEC-DED syndrome and the
+  correction take one stage each, because the instrument picks the partition
+  and the timestamp sets every watermark, so neither may be used uncorrected.
+  The lane then checks the shard's order, compares the instrument against the
+  four partition bases and spends a credit for the destination queue. A lane
+  that holds an event it cannot send broadcasts the event's timestamp as a
+  watermark.
+* ``spine_forward`` broadcasts the five corrected lanes (5 x 128 bits) to all
+  four partitions with a valid bit per lane and a hit bit per lane and
+  partition. It is plain registers with no enables: one stage to the western
+  pair, two to the eastern pair. The shard mask takes the same stages, so a
+  mask change reaches each partition in step with the lane words.
+* ``spine_return`` carries each partition's 192-bit record east, with one
+  stage for the western pair, so both pairs see the same number of spine
+  stages in total. Credits and pauses flow back the same way. The record bits
+  that a partition drives low (spare, partition index, unused channel bits)
+  are not carried.
+* ``return_buffer`` (four, 8 entries of 192 bits).
+* ``publish_arbiter`` grants the non-empty return buffers round-robin, fills
+  in the partition index and stamps the 64-bit global sequence from a
+  precomputed next value. The grant and the increment close in one cycle.
+* ``egress_queue`` is the 64x256 SRAM with a three-entry flop prefetch, one
+  write flop and a bypass when empty. A read has priority over a write, so the
+  PHY is never starved while data is held. The arbiter grants only while the
+  egress can take a message, and an occupied write flop counts as full, so a
+  message that already holds a global sequence number is never lost.
+* ``phy_interface`` holds the output register beside the PHY pins. The raw
+  ``tx_ready`` selects hold or load for that register in the same cycle, and a
+  captured copy of it steers only the stages upstream.
+* ``ahb_regs``, ``config_cdc`` and ``apply_control`` hold the registers on
+  ``clk_fabric``, move them to ``clk_main`` by a four-phase handshake from a
+  shadow copy that holds still until acknowledged, and run the apply. Counter
+  snapshots return the same way.
+
+Partition
+~~~~~~~~~
+
+* ``lane_tap`` registers the broadcast lanes, updates the four shard
+  watermarks from every valid word (hit or not), and steers hit events to
+  their queue.
+* ``event_queue`` (five, four shards and the snapshot staging queue) is one
+  ``sram_256x128`` with a write flop, a four-entry head prefetch, a bypass when
+  empty and SEC-DED correction on the SRAM read path.
+* ``merge_unit`` picks the smallest (timestamp, shard) head and releases it by
+  the rule in the interface specification. The minimum, the check and the pop
+  are one single-cycle loop, built from six parallel pairwise comparators on
+  registered heads.
+* ``snapshot_mix`` interleaves the staging queue with released deltas.
+* ``channel_stamp`` maps the instrument to a local channel and stamps that
+  channel's 62-bit sequence number.
+* ``record_out`` holds the output register and the return credits.
+
+Queues and credits
+------------------
+
+The spine has no back-pressure, so every word that arrives at a queue must
+find room. A lane spends a credit for every event that it sends and gets it
+back when the entry leaves the queue.
+
+The SRAM is single-ported. A read has priority over a write, except when the
+write buffer would otherwise overflow. The write buffer is one flop, and each
+lane holds ``QUEUE_CREDITS`` = 257 credits per queue (the 256 SRAM entries and
+the write flop). The four prefetch entries are left out, because forced
+writes can starve the reads until the prefetch is empty, and then only the
+SRAM and the write flop hold words.
+
+A queue that has spilled into its SRAM needs a write and a read for every word
+that passes, which caps it at half rate. A spilled queue therefore raises
+``lane_pause``, its lane stops as if it had no credit, and the queue drains at
+one read per cycle back to its bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - figure
+     - cycles
+     - path
+   * - credit loop, west
+     - 6
+     - output register, spine stage, buffer, grant, credit back, port register
+   * - credit loop, east
+     - 5
+     - as west, with no return spine stage
+   * - return buffer
+     - 8
+     - entries, above the longer loop with margin
+   * - pause round trip, west / east
+     - 2 / 4
+     - pause pin back to the last event that can still arrive, within PAUSE_SLACK = 8
+
+Latency
+-------
+
+An event that releases on arrival passes these stages. The testbench measures
+13 cycles on both pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - cycle
+   * - port register
+     - 1
+   * - syndrome
+     - 2
+   * - correct, order check and route
+     - 3
+   * - spine forward, western pair
+     - 4
+   * - partition input register
+     - 5
+   * - queue bypass to head
+     - 6
+   * - merge and release
+     - 7
+   * - stamp into the output register
+     - 8
+   * - spine return, western pair
+     - 9
+   * - return buffer
+     - 10
+   * - grant and global sequence
+     - 11
+   * - egress bypass
+     - 12
+   * - output register at the PHY pins
+     - 13
+
+The eastern pair has one more forward stage and no return stage, so it also
+takes 13 cycles. The budget is 18, which leaves five cycles for further spine
+stages or an SRAM pass.
+
+Clocks and resets
+-----------------
+
+.. list-table::
    :header-rows: 1
    :widths: 20 20 60
 
@@ -91,9 +277,34 @@ Partition boundary
 
 Every partition port is a flop inside the partition, and every signal that
 meets it at the top is a flop too. The period is shared between the two sides
-and the spine wire. The partition's input and output delays are set in its
-constraints as shares of the period from the mean clock arrival. These budgets
+and the spine wire, counted from the mean clock arrival.
+
+* Into the partition, the top spends about 70 ps of spine register
+  clock-to-output at SS, about 130 ps on up to 200 um of wire with one
+  repeater, and 10 ps of OCV.
+* Out of the partition, the top spends about 170 ps on up to 290 um of wire to
+  the return buffers of the eastern pair, and 35 ps on its register's setup
+  and OCV.
+
+Both come to about 210 ps. We give each side outside the partition 40% of the
+period (482 ps), which leaves the top about 270 ps for detours and for skew
+between its spine registers and the partition's mean arrival, and leaves the
+partition 687 ps after uncertainty for a path between a pin and its register.
+The minimum delay is 0, so the partition holds its own ports. These budgets
 are held from the first abstract on and may be rebudgeted once.
+
+PHY views
+~~~~~~~~~
+
+The SerDes figures give no delay from ``ref_clk`` to ``tx_clk``. The PHY's
+Liberty carries a fixed 50 ps arc at every corner, and its data and ready arcs
+are written against ``ref_clk`` with that arc folded in: 730 ps setup and
+70 ps hold on ``tx_data`` and ``tx_valid``, and ``tx_ready`` settling 830 ps
+and holding 200 ps after ``ref_clk``. Against ``tx_clk`` these are exactly the
+SerDes team's 780/20 ps and 780/150 ps. The value of the arc cancels on every
+path inside the design, because both ends of a PHY path see it, and the lanes
+are timed against ``clk_main_out``, whose pin arrival is held within 60 ps of
+the registers' mean arrival.
 
 Floorplan
 ---------
@@ -101,12 +312,12 @@ Floorplan
 Top
 ~~~
 
-The die is a rectangle of about 530 x 300 um. An east-west spine band about
-60 um high runs through the middle. The partitions sit in mirrored pairs:
+The die is 530 x 302.4 um. An east-west spine band 60.48 um high runs through
+the middle. The partitions sit in mirrored pairs:
 ``u_group0`` (SW) and ``u_group2`` (SE) in R0 with their pins on the north
 edge, ``u_group1`` (NW) and ``u_group3`` (NE) placed MX with their pins on the
-south edge. The gap between the east and west partitions of a pair is at most
-12 um.
+south edge. The gap between the east and west partitions of a pair is
+11.66 um, within the specification's 12 um.
 
 The spine carries about 1,400 wires: the 665-bit broadcast (five 128-bit lanes,
 five valid bits and twenty hit bits), four 193-bit record returns, and the
@@ -127,13 +338,19 @@ nets cross.
 Partition
 ~~~~~~~~~
 
-The partition is about 170 x 118 um. The five SRAMs (16.72 x 84 um each,
-7,022 um2 in all) stand in a row along the edge away from the spine, in R0 and
-MY pairs so that their pin edges face a shared channel. The queue logic sits
-in those channels, and the merge, stamp and output registers sit in the band
-under the pin edge. All partition pins are on the spine-facing edge. At 52%
-utilization the outline of 20,060 um2 leaves about 3,400 um2 for standard
-cells. The partition routes M1 to M6 and the top routes to M7.
+The partition is 198.72 x 118.8 um. The five SRAMs (16.72 x 84 um each,
+7,022 um2 in all) stand in a row along the edge away from the spine, one alone
+and two R0 and MY pairs whose pin edges face a shared channel. The queue logic
+sits in those channels, and the merge, stamp and output registers sit in the
+band under the pin edge. All 919 partition pins are on the spine-facing edge,
+on M5.
+
+The first synthesis gave 3,867 um2 of standard cells with ``CHANNELS`` = 2, and
+scan flops and taps bring that to 4,398 um2 as placed. With the SRAMs, 52%
+utilization needs 21,960 um2 of core. The core height of 114.48 um follows
+from the top (half of the 302.4 um die less the 60.48 um spine, less the core
+margins), so the core is 194.4 um wide. The partition routes M1 to M6 and the
+top routes to M7.
 
 Power
 -----
@@ -150,6 +367,14 @@ The PHY's 60 mW over its 9,000 um2 is 6.7 W/mm2, and its footprint also holds
 the AVDD bumps, so the VDD bumps over and beside it have a pitch of their own.
 ``AVDD`` has its own straps and bumps over the PHY and never joins VDD.
 
+The bumps are 16 um pads on the M9 straps, each modelled as three source
+points along its pad, because M9 is thin and a single point overstates the
+drop. Each rail has a bump every 40 um, with VDD and VSS offset by 20 um. Over
+and beside the PHY the VDD bumps are 20 um apart, which halves the current per
+bump where the PHY's 6.7 W/mm2 is drawn. AVDD has its own bumps at x = 490 and
+510 um, over the PHY only. The static drop has not been analysed yet, so these
+pitches are a first choice, not a measured result.
+
 Verification
 ------------
 
@@ -157,3 +382,15 @@ The ordering protocol is model-checked in two Murphi models (``make model``),
 described in the ordering model notes. The SystemVerilog reference model in
 the testbench predicts every record. The top testbench runs the partitions in
 place, and its runs are listed in the verification notes.
+
+Open items
+----------
+
+* The top synthesizes to about 50,700 cells, above the 45,000 that the
+  specification's planned 30,000 allows at synthesis. The ingress lanes, the
+  return buffers (6,144 flops for 4 x 8 x 192 bits) and the counters with
+  their crossing copies make up most of it, and the function needs each of
+  them.
+* Clock tree, routing and sign-off of the top have not been run. The figures
+  above rest on placement with ideal clocks, and those that involve the SRAMs
+  are estimates, since the SRAMs have typical views only.
