@@ -44,3 +44,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after floorplan and stitches the eight chains after placement; the chain ports stand in the RTL with outputs tied low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rec_data[0]", "rec_data[3]", "rec_data[4]", "rec_data[5]", "rec_data[6]"]
+reason = "the record's spare bit, the partition index (filled in by the top at grant) and the local channel bits above the one that two channels need are zero by the record format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_chan_base[0]", "cfg_chan_base[1]", "cfg_chan_base[2]", "cfg_chan_base[3]", "cfg_chan_base[4]", "cfg_chan_base[5]", "cfg_chan_base[6]", "cfg_chan_base[7]", "cfg_chan_base[8]", "cfg_chan_base[9]", "cfg_chan_base[10]", "cfg_chan_base[11]", "cfg_chan_base[12]", "cfg_chan_base[13]", "cfg_chan_base[14]", "cfg_chan_base[15]"]
+reason = "channel 0 is chosen both below CHAN_BASE[p][0] and from it up to CHAN_BASE[p][1], so channel 0's base never changes a record; the port keeps the register map's layout"
+
