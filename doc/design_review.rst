@@ -112,7 +112,7 @@ has run and passed on the current design.
      - serious
      - clk_main_out forwards the main clock from the trunk's west end, and the lanes are timed against it
      - sign-off timing on the lane ports; own check of clk_main_out against the mean arrival
-     - port added; timing not run
+     - port added; its balance to the registers is checked only after the top's clock tree, which is not built
    * - S3
      - A captured tx_ready loses one message and repeats another at every PHY stall
      - serious

@@ -38,9 +38,10 @@ Clocks
 * ``phy_refclk`` (830.08 MHz) feeds only the PHY. The main clock comes back
   from the PHY's ``tx_clk`` and is the clock of every lane port.
 * ``clk_main_out`` forwards the main clock on the west edge. The engines and
-  the book builder must launch and capture the lane ports on it. Its pin
-  arrival is held within 60 ps of the main registers' mean clock arrival, so
-  the lane budgets of the specification (600 ps and 540 ps) apply against it.
+  the book builder must launch and capture the lane ports on it. The top's
+  clock tree must balance its pin arrival to the main registers' mean clock
+  arrival, so that the lane budgets of the specification (600 ps and 540 ps)
+  apply against it. The top's tree is not built yet, so this is not checked.
 * ``fabric_clk`` (400 MHz) clocks the AHB-Lite port only, and is asynchronous
   to the main clock.
 * ``scan_clk`` (100 MHz) replaces both under ``test_mode``.

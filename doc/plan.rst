@@ -303,8 +303,9 @@ are written against ``ref_clk`` with that arc folded in: 730 ps setup and
 and holding 200 ps after ``ref_clk``. Against ``tx_clk`` these are exactly the
 SerDes team's 780/20 ps and 780/150 ps. The value of the arc cancels on every
 path inside the design, because both ends of a PHY path see it, and the lanes
-are timed against ``clk_main_out``, whose pin arrival is held within 60 ps of
-the registers' mean arrival.
+are timed against ``clk_main_out``, whose pin arrival the top's clock tree must
+balance to the registers' mean arrival. That tree is not built yet, and the
+check of this balance is still open.
 
 Floorplan
 ---------
