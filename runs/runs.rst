@@ -43,3 +43,12 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - -
      - 530 x 302.4 um die, 73.3%
+   * - 04 partition route
+     - channel_group
+     - GDS and full sign-off
+     - +3.3
+     - 0
+     - +4.7 (FF), +15.8 (SS)
+     - 0
+     - 0 router violations
+     - 53.0% utilization
