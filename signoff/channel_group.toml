@@ -29,6 +29,7 @@ load_ff = 10.0
 # The bench is the top's, run in place, so the top's macros need their models here.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x128_model.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -51,6 +51,7 @@ load_ff = 10.0
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x128_model.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
