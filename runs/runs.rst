@@ -52,3 +52,12 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations
      - 53.0% utilization
+   * - 05 partition rebuild
+     - channel_group
+     - GDS from make final on the committed scripts
+     - +3.3
+     - 0
+     - +4.7 (FF), +11.1 (SS, flow's figure)
+     - 0
+     - 0 router violations
+     - 53.0% utilization
