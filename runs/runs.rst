@@ -61,3 +61,12 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations
      - 53.0% utilization
+   * - 06 partition sign-off
+     - channel_group
+     - SIGNOFF PASS
+     - +3.25
+     - 0
+     - +4.69 (FF), +15.8 (SS)
+     - 0
+     - DRC and LVS pass
+     - 53.0% utilization
