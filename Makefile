@@ -14,23 +14,27 @@ B := build/$(LEVEL)
 export LEVEL FLOW_HOME RTL SDC THREADS
 export BUILD_DIR := $(B)
 
-.PHONY: all synth floorplan pdn place abstract ci model clean-level FORCE
+.PHONY: all synth floorplan pdn place ci signoff model clean-level FORCE
 .DELETE_ON_ERROR:
 
 all:
-	$(MAKE) place LEVEL=channel_group
-	$(MAKE) place LEVEL=nabarlek_seq
+	$(MAKE) final LEVEL=channel_group
+	$(MAKE) final LEVEL=nabarlek_seq
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 place: $(B)/4_place.odb
-abstract: $(B)/abstract/$(TOP).lef
 
 # The CI checks: function, the partition through placement, early sign-off
 # of both levels and the project's own scripts.
 ci:
 	tclsh scripts/ci.tcl
+
+# Both levels to GDS, the signoff command on each, and the project's own
+# checks on the final layouts.
+signoff:
+	tclsh scripts/ci.tcl signoff
 
 model:
 	model/run.sh
@@ -50,12 +54,16 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# The top takes the partition's views, so the partition is brought up to
-# date first and its view hash is one of the top's inputs.
+# The top takes the routed partition's views, so the partition is brought
+# up to date first, and the content of its views is one of the top's inputs.
+# With PARTITION_UPDATE=0 the views are taken as they stand.
 ifdef PARTITION
-PARTITION_HASH := build/$(PARTITION)/hash/abstract
+PARTITION_HASH := $(B)/hash/partition
 $(PARTITION_HASH): FORCE
-	$(MAKE) abstract LEVEL=$(PARTITION)
+ifneq ($(PARTITION_UPDATE),0)
+	$(MAKE) views LEVEL=$(PARTITION)
+endif
+	$(call hash,$(addprefix build/$(PARTITION)/abstract/$(PARTITION),.lef _ss.lib _tt.lib _ff.lib),)
 endif
 
 $(B)/hash/synth: FORCE
@@ -70,14 +78,11 @@ $(B)/hash/pdn: $(B)/hash/floorplan FORCE
 $(B)/hash/place: $(B)/hash/pdn FORCE
 	$(call hash,$(COMMON) $< flow/common.tcl flow/scan.tcl flow/place.tcl flow/reports.tcl flow/layout_image.py $(SDC_FILES) $(VIEWS),)
 
-$(B)/hash/abstract: $(B)/hash/place FORCE
-	$(call hash,$(COMMON) $< flow/common.tcl flow/abstract.tcl $(SDC_FILES),)
-
 # STAGES
 # Each stage keeps its log, and its run time and peak memory in a .time file.
 # OpenROAD prints a script's Tcl error on stdout only, so stdout is the log,
 # and its tail is shown when a stage fails.
-STAGE = $(B)/logs/$(if $(filter %.lef,$@),5_abstract,$(basename $(notdir $@)))
+STAGE = $(B)/logs/$(if $(filter %.lib,$@),8_views_$(subst $(TOP)_,,$(basename $(notdir $@))),$(basename $(notdir $@)))
 TIMED = /usr/bin/time -f "%e s %M kB" -o $(STAGE).time
 OPENROAD_RUN = $(TIMED) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOG = > $(STAGE).log 2>&1 || { tail -20 $(STAGE).log; exit 1; }
@@ -99,11 +104,6 @@ $(B)/4_place.odb: $(B)/hash/place $(B)/3_pdn.odb
 	rm -f $@
 	$(OPENROAD_RUN) flow/place.tcl $(LOG)
 	head -3 $(B)/reports/4_place_summary.txt
-
-$(B)/abstract/$(TOP).lef: $(B)/hash/abstract $(B)/4_place.odb
-	rm -f $@
-	mkdir -p $(dir $@)
-	$(OPENROAD_RUN) flow/abstract.tcl $(LOG)
 
 clean-level:
 	rm -rf $(B)

@@ -22,15 +22,15 @@ Views
    * - PHY LEF, Liberty (SS, TT, FF), model
      - views/serdes_phy/
      - written from the SerDes figures
-   * - partition LEF and Liberty
-     - ``make abstract LEVEL=channel_group`` (placed database)
-     - estimate before clock tree
+   * - partition LEF and Liberty (SS, TT, FF)
+     - ``make views LEVEL=channel_group`` (routed database, one corner a session)
+     - complete
    * - synthesized netlists
      - ``make synth LEVEL=...``
      - complete
-   * - GDS, SPEF, final netlist and SDC of each level
-     - not yet built
-     - open
+   * - GDS, SPEF and final netlist of each level
+     - ``make final LEVEL=...``
+     - first pass, see the run records
 
 Clocks
 ------
@@ -41,7 +41,8 @@ Clocks
   the book builder must launch and capture the lane ports on it. The top's
   clock tree must balance its pin arrival to the main registers' mean clock
   arrival, so that the lane budgets of the specification (600 ps and 540 ps)
-  apply against it. The top's tree is not built yet, so this is not checked.
+  apply against it. ``scripts/check_clock_balance.tcl`` measures that balance
+  on the top's layout.
 * ``fabric_clk`` (400 MHz) clocks the AHB-Lite port only, and is asynchronous
   to the main clock.
 * ``scan_clk`` (100 MHz) replaces both under ``test_mode``.
@@ -58,7 +59,7 @@ Resets and test
   and then the top's main-domain flops, and chain 8 holds the fabric domain.
   Each partition chain has 653 or 654 flops. Scan flops are SDFH cells with an
   inverting output, so a chain returns its input inverted when its length is
-  odd.
+  odd. The ``tx_valid`` flop runs on the PHY's own clock and is in no chain.
 
 PHY and power
 -------------

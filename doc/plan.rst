@@ -245,6 +245,35 @@ Modes
   and the top continues them through its own main-domain flops. Chain 8 holds
   the fabric domain.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tree builder does not trace a clock through the PHY, so the top names its
+clock nets to it, and the tree is set up around that in ``flow/cts_root.tcl``
+and ``flow/cts_hang.tcl``:
+
+* The clock mux stays beside the PHY's ``tx_clk`` pin. A root buffer beside
+  it drives a trunk buffer, which the tree builder moves to the middle of the
+  registers, as it moves the driver of every net that it builds.
+* The 258 registers that capture ``tx_ready`` or drive the PHY's inputs hang
+  on a branch of their own, built from the root net and never balanced to the
+  trunk, which keeps them inside the PHY window.
+* Each clock gate of the main clock is cloned, one ``ICGx4`` for each cluster
+  of about 24 of its registers, which it drives directly. The tree is built
+  without insertion delays, so the clones and the free registers hang in one
+  tree. Left as synthesized, the gates' own trees put their registers about
+  190 ps behind the free ones.
+* Each partition's ``clk`` pin is fed by a repeater chain from the tree node
+  that lets it arrive 213.7 ps (the partition's mean register arrival at SS)
+  ahead of the top registers' mean. The port buffer of ``clk_main_out`` is
+  fed the same way, to arrive at the mean itself.
+* The egress SRAM, like the partition's SRAMs, is clocked three levels above
+  its nearest leaf.
+
+The main clock's registers arrive about 660 ps after ``phy_refclk`` at SS,
+of which 134 ps is the PHY's own pin. Figures for each run are in the run
+records.
+
 Timing budgets
 --------------
 
@@ -304,8 +333,7 @@ and holding 200 ps after ``ref_clk``. Against ``tx_clk`` these are exactly the
 SerDes team's 780/20 ps and 780/150 ps. The value of the arc cancels on every
 path inside the design, because both ends of a PHY path see it, and the lanes
 are timed against ``clk_main_out``, whose pin arrival the top's clock tree must
-balance to the registers' mean arrival. That tree is not built yet, and the
-check of this balance is still open.
+balance to the registers' mean arrival.
 
 Floorplan
 ---------
