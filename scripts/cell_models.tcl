@@ -4,13 +4,15 @@
 # functions, so run-time copies are made under their names. Their specify
 # blocks carry only timing, and Icarus rejects some of them, so the copies
 # leave them out and wire the delayed inputs that they drove straight to the
-# pins.
+# pins. The gates under each "// Timing" label only feed the specify
+# conditions. They are dropped too, which halves the time of a scan flush.
 
 proc model_text {source} {
     set channel [open $source r]
     set text [read $channel]
     close $channel
     regsub -all {specify.*?endspecify} $text {} text
+    regsub -all {// Timing\n.*?endmodule} $text endmodule text
     set done {}
     foreach {line names} [regexp -all -inline -line {^\s*wire\s+(delayed_[^;]+);} $text] {
         if {[dict exists $done $line]} continue

@@ -3,7 +3,13 @@
 # name stands as a row in signoff/pending is a listed miss and does not stop
 # the run; anything else that fails does.
 
-set out build/ci
+# The suite is ci (the default) or signoff.
+set suite [expr {[llength $argv] > 0 ? [lindex $argv 0] : "ci"}]
+if {$suite ni {ci signoff}} {
+    puts stderr "usage: ci.tcl ?ci|signoff?"
+    exit 2
+}
+set out build/$suite
 file mkdir $out
 set passed 0
 set failed 0
@@ -45,22 +51,46 @@ proc step {name command {pattern {}}} {
 
 set verdict {^SIGNOFF (PARTIAL|OPEN|PASS) }
 
-# FUNCTION
-step signoff_function [list signoff run signoff/nabarlek_seq.toml --only lock,design,bench,coverage,mutants --out $out/top_function] $verdict
-step signoff_partition_design [list signoff run signoff/channel_group.toml --only lock,design --out $out/partition_design] $verdict
+if {$suite == "ci"} {
+    # FUNCTION
+    step signoff_function [list signoff run signoff/nabarlek_seq.toml --only lock,design,bench,coverage,mutants --out $out/top_function] $verdict
+    step signoff_partition_design [list signoff run signoff/channel_group.toml --only lock,design --out $out/partition_design] $verdict
 
-# PARTITION THROUGH PLACEMENT
-step place_channel_group [list make place LEVEL=channel_group]
-step early_channel_group [list signoff run signoff/channel_group.toml --early build/channel_group/4_place.odb --out $out/partition_early] $verdict
-step check_floorplan_channel_group [list env LEVEL=channel_group ODB=build/channel_group/4_place.odb FLOW_SETTINGS=flow/config/channel_group.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl]
-step scan_flush_channel_group [list tclsh scripts/scan_flush.tcl build/channel_group/4_place.odb build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush]
-step vt_mix_channel_group [list tclsh scripts/check_vt_mix.tcl build/channel_group/1_synth.v]
+    # PARTITION THROUGH PLACEMENT
+    step place_channel_group [list make place LEVEL=channel_group]
+    step early_channel_group [list signoff run signoff/channel_group.toml --early build/channel_group/4_place.odb --out $out/partition_early] $verdict
+    step check_floorplan_channel_group [list env LEVEL=channel_group ODB=build/channel_group/4_place.odb FLOW_SETTINGS=flow/config/channel_group.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl]
+    step scan_flush_channel_group [list tclsh scripts/scan_flush.tcl channel_group build/channel_group/4_place.odb build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush]
+    step vt_mix_channel_group [list tclsh scripts/check_vt_mix.tcl build/channel_group/1_synth.v]
 
-# TOP FROM SYNTHESIS
-step synth_nabarlek_seq [list make synth LEVEL=nabarlek_seq]
-step early_nabarlek_seq [list signoff run signoff/nabarlek_seq.toml --early build/nabarlek_seq/1_synth.v --out $out/top_early] $verdict
-step vt_mix_nabarlek_seq [list tclsh scripts/check_vt_mix.tcl build/nabarlek_seq/1_synth.v]
-step reset_sim [list tclsh scripts/reset_sim.tcl build/nabarlek_seq/1_synth.v build/channel_group/1_synth.v $out/reset_sim]
+    # TOP FROM SYNTHESIS
+    step synth_nabarlek_seq [list make synth LEVEL=nabarlek_seq]
+    step early_nabarlek_seq [list signoff run signoff/nabarlek_seq.toml --early build/nabarlek_seq/1_synth.v --out $out/top_early] $verdict
+    step vt_mix_nabarlek_seq [list tclsh scripts/check_vt_mix.tcl build/nabarlek_seq/1_synth.v]
+    step reset_sim [list tclsh scripts/reset_sim.tcl build/nabarlek_seq/1_synth.v build/channel_group/1_synth.v $out/reset_sim]
+} else {
+    # BOTH LEVELS TO GDS
+    step build_channel_group [list make views LEVEL=channel_group]
+    step build_nabarlek_seq [list make final LEVEL=nabarlek_seq]
+
+    # SIGN-OFF
+    set judged {^SIGNOFF (OPEN|PASS)\M}
+    step signoff_channel_group [list signoff run signoff/channel_group.toml --record] $judged
+    step signoff_nabarlek_seq [list signoff run signoff/nabarlek_seq.toml --record] $judged
+
+    # OWN CHECKS
+    foreach level {channel_group nabarlek_seq} {
+        step check_floorplan_$level [list env LEVEL=$level ODB=build/$level/6_final.odb FLOW_SETTINGS=flow/config/$level.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl]
+        step vt_mix_$level [list tclsh scripts/check_vt_mix.tcl build/$level/6_final.v]
+    }
+    step scan_flush_channel_group [list tclsh scripts/scan_flush.tcl channel_group build/channel_group/6_final.odb build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_channel_group]
+    step scan_flush_nabarlek_seq [list tclsh scripts/scan_flush.tcl nabarlek_seq build/nabarlek_seq/6_final.odb build/nabarlek_seq/reports/4_place_scan_chains.txt build/channel_group/6_final.v build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_nabarlek_seq]
+    step reset_sim [list tclsh scripts/reset_sim.tcl build/nabarlek_seq/6_final.v build/channel_group/6_final.v $out/reset_sim]
+    step flat_timing [list tclsh scripts/run_flat_timing.tcl $out/flat_timing -top_report build/signoff/nabarlek_seq/report.json]
+    foreach corner {ss ff} {
+        step clock_balance_$corner [list env ODB=build/nabarlek_seq/6_final.odb SPEF=build/nabarlek_seq/6_final.spef CORNER=$corner openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_balance.tcl]
+    }
+}
 
 if {$listed > 0} { puts "$listed failed checks are listed in signoff/pending" }
 puts "$passed passed, $failed failed"
