@@ -381,6 +381,36 @@ from the top (half of the 302.4 um die less the 60.48 um spine, less the core
 margins), so the core is 194.4 um wide. The partition routes M1 to M6 and the
 top routes to M7.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 3d4575d, the last that changed rtl/. The
+first full pass through both levels called for no RTL change. A later change
+needs a reason from a report, a review or a failing test, and is recorded in
+the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (synthesis)
+     - cell area, synthesis
+     - cell area, final layout
+   * - channel_group
+     - 28,539
+     - 3,867 um2
+     - 4,685 um2 (run 06), with 7,022 um2 of SRAM
+   * - nabarlek_seq
+     - 50,683
+     - 8,102 um2
+     - see run 08
+
+At 52% utilization the partition's final 11,707 um2 of cells and SRAMs need
+22,513 um2 of core. With the core height of 114.48 um that the top fixes, the
+core is 196.668 um wide (3,642 sites), so the partition's outline is
+200.988 x 118.8 um with its 2.16 um margins. The present outline of
+198.72 x 118.8 um gives 52.6% after routing.
+
 Power
 -----
 
