@@ -274,6 +274,19 @@ The main clock's registers arrive about 660 ps after ``phy_refclk`` at SS,
 of which 134 ps is the PHY's own pin. Figures for each run are in the run
 records.
 
+In the functional SDC, ``clk_ref`` is the clock at ``phy_refclk`` and times
+the PHY's own pins, whose arcs are written against ``ref_clk``. ``clk_main``
+is generated from it at the PHY's ``tx_clk`` pin, and ``clk_main_out`` from
+``clk_main`` at its port. With ``clk_main`` defined at ``phy_refclk`` instead,
+the timer took no clock path credit on the tree below the PHY: on the top's
+placed clock tree, a return buffer path got no credit for its 84.6 ps of
+shared tree and missed hold by 92.3 ps instead of 24.6 ps (run 08). In a
+session that loads both corners, a generated clock's latency up to its pin
+mixes the corners, so the flow sees the PHY's paths up to 19 ps more
+pessimistic than ``signoff``, which loads one corner at a time. The shift
+SDC keeps ``clk_main`` at ``phy_refclk``, where it reaches only the PHY's
+pins.
+
 Timing budgets
 --------------
 
@@ -405,11 +418,15 @@ the run records.
      - 8,102 um2
      - see run 08
 
-At 52% utilization the partition's final 11,707 um2 of cells and SRAMs need
-22,513 um2 of core. With the core height of 114.48 um that the top fixes, the
-core is 196.668 um wide (3,642 sites), so the partition's outline is
-200.988 x 118.8 um with its 2.16 um margins. The present outline of
-198.72 x 118.8 um gives 52.6% after routing.
+Utilization counts cells, taps and SRAMs over the core, as
+``scripts/check_floorplan.tcl`` does, and leaves fill out. The partition's
+final layout (run 08, the same figures as run 06) holds 4,684.9 um2 of cells,
+86.9 um2 of taps and 7,022.4 um2 of SRAM, 11,794.2 um2 in all, which is
+53.00% of the present 194.4 x 114.48 um core. At 52% it needs 22,681 um2 of
+core. With the core height of 114.48 um that the top fixes, the core is
+198.18 um wide (3,670 sites), so the partition's outline is 202.5 x 118.8 um
+with its 2.16 um margins, against the present 198.72 x 118.8 um. The wider
+outline has not been placed at the top.
 
 Power
 -----

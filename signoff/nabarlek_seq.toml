@@ -1,6 +1,10 @@
 include = "signoff/nabarlek_seq.limits.toml"
 design = "design.json"
 
+# The top holds four partitions and 50,000 cells of its own, so every tool
+# gets three times its stock time-out.
+patience = 3
+
 # An early run may take the partition's views from elsewhere: -D group_views=FOLDER
 [vars]
 group_views = "build/channel_group/abstract"
