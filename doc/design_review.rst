@@ -52,7 +52,7 @@ has run and passed on the current design.
      - serious
      - A four-phase handshake from a held shadow copy. Each side takes its reference from the other during either reset, and main reloads after its own reset
      - bench run resets (apply cut off by each reset); sign-off crossings
-     - bench passed; crossings not run
+     - passed (bench resets; sign-off crossings on the top, run 08, after naming the registers that synthesis renamed)
    * - R7
      - Bases changed under traffic misorder an instrument that moves partitions
      - serious
@@ -70,7 +70,7 @@ has run and passed on the current design.
      - serious
      - The limit applies to the gaps within a pair, and the spine is a top-level region
      - floorplan check at the top; top congestion map
-     - not run
+     - passed (floorplan check on the top's final layout, widest pair gap 11.66 um; top global route with no overflow, run 08)
    * - R10
      - PHY ready hold binds at SS, where a 130 ps FF branch is 235 ps
      - minor
@@ -88,7 +88,7 @@ has run and passed on the current design.
      - minor
      - Forced low under test_mode and until the next main reset
      - scan flush simulation; four-state reset simulation; bench run resets (test mode excursion)
-     - passed (reset run, partition scan flush, bench resets); top flush not run
+     - partly failed: reset run passed on both final netlists and the partition's scan flush passed; the top's scan flush comes back 2 to 70 flops short on chains 0 to 7 (run 08, listed)
    * - R13
      - A failed shard that sends nothing holds every partition
      - minor
@@ -112,7 +112,7 @@ has run and passed on the current design.
      - serious
      - clk_main_out forwards the main clock from the trunk's west end, and the lanes are timed against it
      - sign-off timing on the lane ports; own check of clk_main_out against the mean arrival
-     - port added; its balance to the registers is checked only after the top's clock tree, which is not built
+     - passed (scripts/check_clock_balance.tcl on the top's final layout: clk_main_out -19.7 ps from the registers' mean at SS, -2.2 ps at FF, tolerance 30 ps, run 08)
    * - S3
      - A captured tx_ready loses one message and repeats another at every PHY stall
      - serious

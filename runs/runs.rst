@@ -70,3 +70,30 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - DRC and LVS pass
      - 53.0% utilization
+   * - 07 top clock tree
+     - nabarlek_seq
+     - clock tree
+     - -1.8
+     - -1.8
+     - -430.1 (SS), -283.8 (FF)
+     - -
+     - -
+     - 5,833 hold buffers
+   * - 08 top route and GDS
+     - nabarlek_seq
+     - GDS, no ECO
+     - +25.8
+     - 0
+     - -372.8 (SS), -250.7 (FF)
+     - 0
+     - 0 router violations
+     - 74.0% utilization, 66,161 cells
+   * - 08 partition rebuild
+     - channel_group
+     - SIGNOFF PASS
+     - +3.25
+     - 0
+     - +4.69 (FF), +15.8 (SS)
+     - 0
+     - DRC and LVS pass
+     - 53.0% utilization
