@@ -64,7 +64,7 @@ has run and passed on the current design.
      - serious
      - The planned size is corrected at the first synthesis and no function is cut
      - first synthesis cell counts in the run records
-     - open: top 47,035 logic cells against 45,000
+     - open: 48,012 cells in the top's final layout, buffers and ties aside, against 45,000 (sign-off size, run 08)
    * - R9
      - A 60 um spine breaks a literal reading of the 12 um channel limit, but 12 um holds only 770 tracks for about 1,400 wires
      - serious
@@ -76,7 +76,7 @@ has run and passed on the current design.
      - minor
      - Ready capture latency at most about 125 ps at SS, or delay on the input
      - sign-off hold slack at SS and FF on the ready path
-     - not run
+     - failed at SS: tx_ready to published_reg hold -16.8 ps at SS and +42.7 ps at FF, setup +134.8 and +222.6 ps (final layout and SPEF, one corner a session, run 08); listed under the top's hold misses
    * - R11
      - The local channel index alone cannot tell channel 1 of two partitions apart
      - minor
@@ -100,7 +100,7 @@ has run and passed on the current design.
      - minor
      - VDD bumps over and beside the PHY get their own pitch
      - sign-off ir at the top
-     - not run
+     - failed: static drop VDD 3.29%, VSS 3.94%, AVDD 1.57% against 1.5% (sign-off ir with the bump sources on the M9 straps, run 08)
    * - S1
      - An apply hangs when one shard is ahead of another, because the held shard's watermark never passes the other's queued event
      - serious

@@ -416,7 +416,7 @@ the run records.
    * - nabarlek_seq
      - 50,683
      - 8,102 um2
-     - see run 08
+     - 10,813 um2 (run 08)
 
 Utilization counts cells, taps and SRAMs over the core, as
 ``scripts/check_floorplan.tcl`` does, and leaves fill out. The partition's
@@ -448,8 +448,13 @@ points along its pad, because M9 is thin and a single point overstates the
 drop. Each rail has a bump every 40 um, with VDD and VSS offset by 20 um. Over
 and beside the PHY the VDD bumps are 20 um apart, which halves the current per
 bump where the PHY's 6.7 W/mm2 is drawn. AVDD has its own bumps at x = 490 and
-510 um, over the PHY only. The static drop has not been analysed yet, so these
-pitches are a first choice, not a measured result.
+510 um, over the PHY only. These sites (signoff/bump_sites.toml) lie on a
+40 um grid and the M9 straps on a 21.6 um pitch, so ``scripts/bump_sources.py``
+moves each source point onto the nearest strap of its rail, by up to
+10.64 um, for ``signoff``. With those sources the first analysis of the top
+(run 08) found a static drop of 3.29% on VDD, 3.94% on VSS and 1.57% on AVDD,
+against 1.5%; the worst VDD and VSS points lie inside partitions. The bump
+pitch and the strap pitch are to be aligned and the drop analysed again.
 
 Verification
 ------------

@@ -201,3 +201,77 @@ build/signoff/top_ir`` ran and failed::
 
 The recorded full run predates these three changes, so its verdict and
 runs/signoff.csv show them as they were.
+
+The full run took 51 minutes (DRC 3,062 s on 329 of 1,643 windows, with
+150,790 markers in 18 rules that stock blocks also break, not judged) and
+ended ``SIGNOFF FAIL nabarlek_seq (not signed off): 21 passed; failed:
+structure, crossings, routing, ir, slack, clocks, electrical; open: size``.
+Its figures are in runs/signoff.csv (cell area 10,812.9 um2, power
+231.1 mW, setup slack +25.8 ps, hold slack -543.3 ps). The pending rows for
+slack, electrical, clocks, routing and ir were written while it ran, so it
+shows them as failed, not open.
+
+Own checks on the final layouts
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_floorplan.tcl``, top
+     - PASS: 74.04% of 156,682 um2, widest pair gap 11.66 um, 9 chains, M2 to M7
+   * - ``check_floorplan.tcl``, partition
+     - FAIL: utilization 53.00% (limit 52%); the other items pass
+   * - ``check_vt_mix.tcl``
+     - PASS: SLVT 6.56% top, 14.28% partition (limit 28%)
+   * - ``check_clock_balance.tcl``
+     - PASS: clk_main_out 591.6 ps against the mean 611.3 ps at SS (-19.7 ps),
+       396.0 against 398.3 ps at FF (-2.2 ps), tolerance 30 ps
+   * - ``reset_sim.tcl`` on both final netlists
+     - PASS: control outputs known after reset and closed under test_mode
+   * - ``scan_flush.tcl``, partition
+     - PASS: 8 chains of 654 flops
+   * - ``scan_flush.tcl``, top
+     - FAIL: chains 0 to 7 return after 4,411, 4,481, 4,480, 4,479, 4,484,
+       4,478, 4,476 and 4,445 edges for 4,481 or 4,486 flops; chain 8 passes
+       (1,550)
+   * - PHY ready path (``openroad``, one corner a session, final SPEF)
+     - hold -16.8 ps at SS, +42.7 ps at FF; setup +134.8 and +222.6 ps
+
+The top's scan flush runs zero-delay cell models, so a step where the
+capture flop's clock passes more tree cells than the launch flop's can carry
+a value through two flops in one edge. The timing shows hold misses at such
+steps (scan inputs down to -409 ps in the flow). The failing steps were not
+traced flop by flop.
+
+Flat timing
+-----------
+
+``tclsh scripts/run_flat_timing.tcl build/flat_timing`` (both final
+netlists, each partition's SPEF read for its instance, the PHY in place; the
+comparison with the top's own report was not asked for)::
+
+   func  ss setup   3.3 ps  tns 0.0 ps  hold -372.8 ps  tns -56851.2 ps  (177 s, 4.2 GB)
+   func  ff setup 207.2 ps  tns 0.0 ps  hold -250.7 ps  tns -40343.1 ps  (191 s, 4.5 GB)
+   shift ss setup  51.1 ps  tns 0.0 ps  hold -543.3 ps  tns  -7560.0 ps  (208 s, 4.8 GB)
+   shift ff setup 162.2 ps  tns 0.0 ps  hold -369.9 ps  tns  -6601.5 ps  (195 s, 5.4 GB)
+   FAIL flat_timing: 4 of 4 runs miss zero slack
+
+Setup across the hierarchy binds inside the partitions at +3.3 ps, the
+partition's own figure, and the worst hold equals the top's own run in each
+mode and corner. The shift mode's total hold miss reads -7.6 ns here and
+-251.4 ns in ``signoff``; the two counts were not reconciled.
+
+What is open
+------------
+
+* Hold at the top in both modes (listed): the scan-input steps from the PHY
+  branch and between gated and free branches, the shift-mode paths that the
+  first pass leaves out of hold repair, and the PHY ready hold at SS.
+* The top's ECO (DRT-1231) and with it the slew of the test-mode selects.
+* Clock port skew and slew of the fabric and scan clocks, one M3 spacing
+  marker, the top's static drop and the bump map.
+* The top's scan flush, the top's size and the partition's utilization.
+* ``make signoff`` as one target from a clean checkout was not run in this
+  pass; its stages were run one by one as above.
