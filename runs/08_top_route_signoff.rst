@@ -200,7 +200,12 @@ build/signoff/top_ir`` ran and failed::
    fail drop/AVDD: 1.5671 % (at most 1.5), 11 mV at u_phy (497.796, 153.224)
 
 The recorded full run predates these three changes, so its verdict and
-runs/signoff.csv show them as they were.
+runs/signoff.csv show them as they were. A second full run on the same
+layout with the mended configuration and the pending rows, ``signoff run
+signoff/nabarlek_seq.toml -j 8 --out build/signoff/top_open`` (not recorded),
+ended ``SIGNOFF OPEN nabarlek_seq (not signed off): 24 passed; open: size,
+routing, ir, slack, clocks, electrical``: structure, crossings and DRC pass,
+and every failure is a listed miss.
 
 The full run took 51 minutes (DRC 3,062 s on 329 of 1,643 windows, with
 150,790 markers in 18 rules that stock blocks also break, not judged) and
