@@ -195,6 +195,10 @@ flops, and chain 8 holds the fabric domain. Scan flops are SDFH cells with an
 inverting output, so a chain returns its input inverted when its length is
 odd. The ``tx_valid`` flop runs on the PHY's clock and is in no chain.
 
+Both resets (``rst_n``, ``fabric_rst_n``) must be held high while shifting.
+The shift constraints hold them there, so their release is timed in the
+functional mode only.
+
 ``tx_valid``, ``eng_ready`` and ``snap_ready`` stay low while ``test_mode`` is
 high and until the end of the first main reset after it, so a main reset must
 follow every test session.
@@ -230,7 +234,7 @@ engine lanes        ``eng_*``                       clk_main_out           600 p
 snapshot lane       ``snap_*``                      clk_main_out           540 ps in and out
 AHB-Lite            ``ahb_*``                       fabric_clk             1,000 ps in and out
 scan                ``scan_in``, ``scan_out``       clk_main, clk_fabric   40% of the period
-shift, every port   all but clocks and test         scan_clk               4,000 ps
+shift, every port   all but clocks, test, resets    scan_clk               4,000 ps
 partition           every port but ``clk``          clk                    40% of the period
 PHY                 ``tx_data``, ``tx_valid``       tx_clk                 780 ps setup, 20 ps hold
 PHY                 ``tx_ready``                    tx_clk                 780 ps settle, 150 ps hold

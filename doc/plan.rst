@@ -336,9 +336,14 @@ arrival.
 In shift, ``scan_clk`` reaches the fabric registers from the west edge and
 the main ones only through the main mux beside the PHY, about 550 ps later.
 Chains stay within one domain, so the two trees are not balanced, but the
-fabric mux takes ``scan_clk`` through four delay buffers, about 100 ps, so
-that the fabric port registers stay within the 500 ps of port skew that
-``scan_clk`` allows.
+fabric mux takes ``scan_clk`` through 16 delay buffers, about 380 ps at SS.
+With four of them (run 10) the fabric registers stood 405 ps before the
+scan clock's mean arrival at SS, within the 500 ps of port skew that
+``scan_clk`` allows, but the fabric port outputs (``ahb_hrdata``,
+``scan_out[8]``) then changed before the tester's hold point at that mean
+and missed output hold by up to 151 ps. The twelve more buffers put the
+fabric registers about 120 ps before the mean, which leaves about that much
+to both output hold and input hold at the fabric ports.
 
 In the functional SDC, ``clk_ref`` is the clock at ``phy_refclk`` and times
 the PHY's own pins, whose arcs are written against ``ref_clk``. ``clk_main``
