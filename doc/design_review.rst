@@ -212,7 +212,7 @@ has run and passed on the current design.
      - minor
      - Find and record the missing term before hold budgets rely on the credit
      - full clock path report on the run 08 path with both SDC variants
-     - open
+     - answered (run 11): on run 08's clock tree database in a one-corner SS session, the worst hold path into ``g_return[0].u_return.entry[1322]_reg`` has the same clock paths under both definitions. The credit is the early-late spread of the whole shared path from ``phy_refclk`` to ``clkbuf_3_4_1_clk_main_trunk`` (514.8 ps early, 592.4 ps late), 77.5 ps, which 5% derates on about 550 ps and the two sides' slews give. Defined at ``phy_refclk``, the clock got no credit at all (slack +27.0 ps against +104.6 ps), so the 84.6 ps quoted was the credit, not the length of shared tree
    * - W8
      - In shift, the fabric port registers still arrive about 450 ps before the main registers, close to the 500 ps port window of scan_clk
      - minor

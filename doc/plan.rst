@@ -249,7 +249,14 @@ Each main chain runs through the four partitions and then the top's own
 flops, which are ordered from later to earlier clocks: gated, then free
 registers of the late, main and return levels, then the egress level, then
 the PHY branch. A DLLx1 lockup latch (``scan_lockup_N``), clocked on the
-egress level, stands where each chain leaves the last partition.
+egress level, stands where each chain leaves the last partition. Each main
+chain ends in a DHLx1 latch (``scan_tail_N``) on the main level, open while
+the clock is high, which passes the PHY branch's last flop to ``scan_out``
+from the main registers' edge on. It adds no shift stage, and it makes the
+port register of ``scan_out`` a main-level one, within the port skew window
+of ``clk_main``. The latch closes half a period after the main edge, and
+the PHY flop's next bit leaves a period less about 330 ps after that edge,
+which leaves about 270 ps of hold in the functional mode at SS.
 Synchronizer first stages are not scan flops. In shift mode the
 fabric-to-main configuration crossings have no hold check, because every
 endpoint is bypassed while ``scan_en`` is high or, for the request
