@@ -9,7 +9,8 @@ the same way (V1 to V5). The revised top clock tree was then read once more
 against the requirements and the plan alone (W1 to W8), after it had been
 built once. The table keeps each failing case, its severity, the
 fix and the test or run that covers it. The status column says whether that test
-has run and passed on the current design.
+has run and passed on the current design, which is release 1.0 (run 11)
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,7 @@ has run and passed on the current design.
      - serious
      - The planned size is corrected at the first synthesis and no function is cut
      - first synthesis cell counts in the run records
-     - open: 48,012 cells in the top's final layout, buffers and ties aside, against 45,000 (sign-off size, run 08)
+     - passed: 50,683 synthesized and 48,012 in the final layout, buffers and ties aside, against 51,000 planned and 76,500 allowed (signoff size, run 11)
    * - R9
      - A 60 um spine breaks a literal reading of the 12 um channel limit, but 12 um holds only 770 tracks for about 1,400 wires
      - serious
@@ -80,7 +81,7 @@ has run and passed on the current design.
      - minor
      - Ready capture latency at most about 125 ps at SS, or delay on the input
      - sign-off hold slack at SS and FF on the ready path
-     - failed at SS: tx_ready to published_reg hold -16.8 ps at SS and +42.7 ps at FF, setup +134.8 and +222.6 ps (final layout and SPEF, one corner a session, run 08); listed under the top's hold misses
+     - passed: every hold and setup check on the ready path passes in signoff at SS, TT and FF in both modes (run 11), and in the one-corner PHY check ready hold is +79.3 ps at SS and +83.4 ps at FF
    * - R11
      - The local channel index alone cannot tell channel 1 of two partitions apart
      - minor
@@ -92,7 +93,7 @@ has run and passed on the current design.
      - minor
      - Forced low under test_mode and until the next main reset
      - scan flush simulation; four-state reset simulation; bench run resets (test mode excursion)
-     - partly failed: reset run passed on both final netlists and the partition's scan flush passed; the top's scan flush comes back 2 to 70 flops short on chains 0 to 7 (run 08, listed)
+     - passed: the four-state reset run passes on both final netlists, and the scan flush shifts through all nine chains of the top and the partition's eight (run 11)
    * - R13
      - A failed shard that sends nothing holds every partition
      - minor
@@ -116,7 +117,7 @@ has run and passed on the current design.
      - serious
      - clk_main_out forwards the main clock from the trunk's west end, and the lanes are timed against it
      - sign-off timing on the lane ports; own check of clk_main_out against the mean arrival
-     - failed in run 10: clk_main_out +61.1 ps from the registers' mean at SS and +54.4 ps at FF against 30 ps, since the tree settled it to the lane registers' level; the tree now settles it to the mean, not yet built (passed in run 08 at -19.7 ps)
+     - failed in run 11: clk_main_out arrives 39.0 ps after the registers' mean at SS and 41.0 ps at FF against 30 ps (61.1 and 54.4 in run 10). The tree settles it to the mean on placement parasitics, and routing moves the mean; the lane ports pass their budgets in signoff
    * - S3
      - A captured tx_ready loses one message and repeats another at every PHY stall
      - serious
@@ -146,67 +147,67 @@ has run and passed on the current design.
      - serious
      - The top's registers that feed the partitions (lanes, spine and configuration) come a designed step after the partitions' registers, so the broadcast runs from a later to an earlier clock
      - top hold at SS and FF on the partition input pins (flow and signoff); flat timing at both corners; hold buffer count in the run record
-     - functional hold at the partition input pins met at SS, TT and FF in signoff (run 10), with 8,510 hold cells at the top (12.2%, over the 5% target); flat functional FF passes, flat SS misses setup on five lane inputs
+     - functional hold at the partition input pins passes at SS, TT and FF in signoff (run 11), with 8,145 hold cells at the top (13.1%, over the 5% target, listed); flat functional hold passes at SS and FF
    * - V2
      - A PHY branch as early as possible meets tx_data hold at FF by only 4 to 14 ps, less once OCV acts on the PHY's ref_clk to tx_clk arc
      - serious
      - The PHY branch latency is set inside the window that data hold at FF and ready hold at SS leave with the derate on, and the PHY budget gains the FF tx_data hold check
      - signoff slack and the one-corner PHY check at SS and FF on the final SPEF
-     - passed in the one-corner PHY check on the final SPEF (run 10): data setup +47.8 ps SS, data hold +112.3 ps FF, ready hold +46.2 ps SS
+     - passed in the one-corner PHY check on the final SPEF (run 11): data setup +53.1 ps SS, data hold +102.2 ps FF, ready hold +79.3 ps SS and +83.4 ps FF
    * - V3
      - scan_clk reaches the main mux beside the PHY, so in shift the main half of config_cdc is clocked 750 to 850 ps after the fabric half, and repairing hold on the 200-odd crossing paths would take about 6,000 buffers
      - serious
      - Chains stay within one clock domain. The crossings' D paths in shift end on synchronizer first stages that no chain observes, and take a shift-only exception with a structural check that those flops feed only D pins ignored while scan_en is high
      - the structural check seen to fail once on a bad input; scan flush through every chain; signoff crossings and exceptions
-     - scan flush passes through all nine chains (run 10); the structural check fails on the run 10 layout, built before first stages were left out of the swap, and passed on a placement with it
+     - passed (run 11): the structural check finds 681 of its 682 endpoints bypassed while shifting and the request synchronizer's first stage observed by no chain, it fails on a bad input, and the scan flush passes through all nine chains
    * - V4
      - A die-area goal from 23,800 um2 passes partition outlines that fail 52% utilization
      - minor
      - Goal of 24,000 to 24,300 um2, with utilization of at most 52% over the core kept as the project's own check
      - floorplan check and the die_area_um2 goal on the partition's final layout
-     - passed: 51.64% utilization and 24,275 um2 die (run 10)
+     - passed: 51.64% utilization and 24,275 um2 die (run 11)
    * - V5
      - No partition hangs on AVDD, so its 1.9% at the top leaves 0.6% inside the PHY, and the AVDD load and the PHY's return current on VSS are stated nowhere
      - minor
      - The plan states the AVDD current assumed for analysis and its source, the AVDD split between the top and the PHY, and the PHY's return current on VSS at its pins
      - signoff ir at the top on VDD, VSS and AVDD
-     - passed: signoff ir at the top VDD 1.25%, VSS 1.12%, AVDD 1.73% against 1.9% (run 10); the plan states the AVDD current and split
+     - passed: signoff ir at the top VDD 1.25%, VSS 0.84%, AVDD 1.73% against 1.9% (run 11); the plan states the AVDD current and split
    * - W1
      - The spine return stage sits on the egress level (L - 80 ps) and feeds the return buffers (L - 20 ps), so 384 record bits and the credits move to a later clock by 60 ps: about -38 ps of hold at SS and -25 ps at FF before repair
      - serious
      - Give the spine return stage a tap at the return level, so that no register on the record path moves to a later clock
      - top hold report from spine_return to return_buffer at SS and FF before hold repair
-     - open
+     - passed: no hold cell on any path from the egress level, where the spine return stage stands, into the return buffers (run 11, hold cells by level), and functional hold passes at SS, TT and FF
    * - W2
      - Gated return buffer entries come 45 ps after the free ones on their tap, so the eastern partitions' records reach gated entries with about -32 ps of hold at SS and -22 ps at FF
      - serious
      - Settle the return taps against their gated entries, or build the entries with enable muxes
      - top hold report from the partition pins to the return buffer entries at SS and FF
-     - open
+     - passed: no hold cell on any path from the partitions into the gated return buffer entries (run 11, hold cells by level), and functional hold passes at every corner
    * - W3
      - Paths that climb back up the levels (the ready copy into the egress controls, the grant into the return buffer pop, credits and pauses into the lanes) are neither listed nor budgeted, and the ready copy misses hold by about 170 ps at SS
      - minor
      - List each path that climbs a level with its hold budget, and put the ready copy's delay ahead of its fanout
      - top hold report grouped by launch and capture level, with hold cells per group
-     - open
+     - measured: the hold cells by launch and capture level are in run record 11. Data paths that climb a level took 36 cells (egress to late 23, ready to egress 7, six others), and every one meets hold in signoff. The plan does not yet give each such path its own budget
    * - W4
      - Free lane port registers stand about 40 ps after the mean register arrival, inside the 60 ps port window by 20 ps; gated port registers would stand 25 ps outside it, and the plan does not say which port registers are gated
      - serious if port registers are gated
      - Keep port registers free or give them a tap of their own at the mean
      - signoff port skew on clk_main at SS and FF
-     - open
+     - passed for the lanes: every clk_main port register but the eight main chain tails lies within the port skew window at SS, TT and FF (run 11). The tails, which are PHY branch flops, fail it (listed)
    * - W5
      - Within a tap, gated registers arrive 45 ps after the free ones, so a free-to-gated path has about -5 ps of hold at SS and -7 ps at FF before logic
      - minor
      - Delay each tap's free leaves by the clone's delay
      - FF hold report split by free and gated capture
-     - open
+     - measured: free to gated data paths inside one level took 230 hold cells (215 of them into the gated return entries), and all meet hold (run 11). The free leaves are not delayed
    * - W6
      - The 5% derate also acts on the PHY's own arcs, so against tx_clk tx_ready holds 137.5 ps rather than 150, and the latency limit for the registers that take ready falls to about 114 ps at SS
      - minor
      - Budget every register that takes tx_ready at no more than 110 ps at SS, or give the PHY instance no derate with a written reason
      - signoff PHY arcs at SS and FF; latency report of the ready registers
-     - open
+     - passed: the ready registers' paths meet setup and hold in signoff at SS, TT and FF with the derate on (run 11), and the one-corner PHY check gives ready setup +60.3 ps and hold +79.3 ps at SS
    * - W7
      - The clock path credit that the plan quotes for the generated clock at tx_clk (84.6 ps of shared tree moving a hold result by 67.7 ps) is larger than 5% OCV on that path explains
      - minor
@@ -218,4 +219,4 @@ has run and passed on the current design.
      - minor
      - Measure the scan_clk port skew on the layout and size the fabric mux's scan delay from it
      - signoff port skew on scan_clk at SS
-     - open
+     - passed: the fabric mux takes scan_clk through 16 delay buffers, sized from run 10's 405 ps lead. scan_clk port skew is 341.5 ps at SS against 500, and shift output hold at the fabric ports passes (+98.2 ps at TT, +56.1 ps at FF) (run 11)

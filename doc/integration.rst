@@ -67,7 +67,7 @@ against both parts: the cells are the union of the top's and the partition's,
 the partition is placed four times, and every layer holds the top's shapes
 plus four times the partition's.
 
-Note that the flow's own top GDS (run 08) draws every standard cell that the
+Note that the flow's own top GDS draws every standard cell that the
 partition also uses with each shape twice, because the partition's GDS is
 merged over the kit's. Both hand-off GDS files take the partition's copies of
 those cells, which are the kit's.
@@ -93,8 +93,8 @@ u_group3  north-east  MX           south
 The gap between the east and west copies of a pair is at most 12 um. All
 919 pins are on M5 along the spine-facing edge. The partition routes M1 to
 M6, and its supply pins are its M6 straps, which the top reaches through its
-M7 straps. The run 08 layout is 198.72 x 118.8 um. The plan's outline for 52%
-utilization is 202.5 x 118.8 um, and it has not been placed at the top yet.
+M7 straps. The partition's outline is 204.336 x 118.8 um, at 51.64%
+utilization in release 1.0.
 
 Every port is registered inside the partition within a few microns of its
 pin, and every top signal that meets it is a flop on the spine, so the
@@ -157,8 +157,10 @@ redesigned. Its figures are in the run records.
 The engines and the book builder must launch and capture the lane ports on
 ``clk_main_out``. The top's tree balances its pin arrival to the main
 registers' mean arrival within 30 ps, which the lane budgets already carry.
-``scripts/check_clock_balance.tcl`` measures it on the final layout (run 08:
--19.7 ps at SS, -2.2 ps at FF).
+``scripts/check_clock_balance.tcl`` measures it on the final layout. In
+release 1.0 it arrives 39.0 ps after that mean at SS and 41.0 ps after at
+FF, 9 and 11 ps outside the tolerance, so the lanes see that much less of
+their input setup and output hold budgets until the tree is settled again.
 
 ``clk_fabric`` clocks ``ahb_regs`` and the fabric half of ``config_cdc`` only,
 near the west edge, and is asynchronous to the main clock. Every crossing

@@ -730,20 +730,24 @@ Open items
   which allows 76,500 at synthesis. The ingress lanes, the return buffers
   (6,144 flops for 4 x 8 x 192 bits) and the counters with their crossing
   copies make up most of it, and the function needs each of them.
-* The top's hold cells are 12.2% of its cells (run 10) against a target of
-  5%. Most sit on scan steps between registers of one level on different
-  trunk taps, whose delay chains share nothing, and on the lane inputs,
-  which count from the mean register arrival with a minimum delay of 0.
-  Taps that share their delay (one delayed node for the eastern taps) and a
-  chain order that keeps each tap's registers together are the next steps,
-  with the second review's cases W1 to W8.
-* The main chains end on the PHY branch, so their tail registers, which
-  drive scan_out, fail the port skew window of clk_main. A lockup latch on
-  the main level after the PHY branch would make it the port register.
-* The forwarded clock was settled to the lane registers' level in run 10,
-  61 ps after the main registers' mean. The tree now settles it to the mean
-  itself, which has not been built yet.
-* In shift, tx_ready reaches the tx_data registers' D pins, which scan_clk
-  captures while ``scan_en`` bypasses them, and misses setup by 91 ps. It
-  needs the same shift exception and structural check as the configuration
-  crossings.
+* The top's hold cells are 13.1% of its cells in release 1.0 (run 11)
+  against a target of 5%. The lane inputs take 3,911 of them, three HB4xp67
+  cells on each of the 1,280 bits, because the gated lane port registers
+  stand about 60 ps after the mean register arrival from which the inputs
+  are timed. The scan steps between gated registers of one level take about
+  5,500, one each, since neighbouring flops hang on different clones of
+  their gates. A port level at the mean for the lane port registers was
+  tried and could not bring them forward (run 11). Ordering each level's
+  chain segment by the clones' arrival, and lane port registers without a
+  clock gate, are the next steps.
+* The same lane input paths miss setup at SS by 1.2 ps on 2 endpoints in
+  release 1.0, as the hold cells on them take about 330 ps.
+* The main chains end on the PHY branch, so their tail flops, which drive
+  scan_out, fail the port skew window of clk_main by 291 ps. The main-level
+  tail latch described under Modes (``scan_tail_N``) is committed after
+  release 1.0 and has been built through the clock tree only.
+* Max slew misses at SS on the ``part_data`` inverters, which drive long
+  wires to two partitions' pins, and the clock slew at TT misses on 70
+  return buffer clock pins by up to 8.7 ps. The ECO's upsizing of such
+  drivers is committed after release 1.0 and has been tried on run 10's
+  routed database only.

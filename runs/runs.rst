@@ -124,3 +124,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations
      - 75.8% utilization, 69,585 cells, 8,510 hold cells
+   * - 11 release 1.0, partition
+     - channel_group
+     - SIGNOFF PASS (record and release)
+     - +104.0
+     - 0
+     - +5.82 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.64% utilization, 204.336 x 118.8 um
+   * - 11 release 1.0, top
+     - nabarlek_seq
+     - GDS with ECO, SIGNOFF FAIL (slack, clocks, electrical, exceptions)
+     - -1.2 (signoff, 2 lane inputs); +23.3 (flow)
+     - -2.3
+     - +17.9 (SS), +6.0 (FF); shift +3.6 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 75.8% utilization, 69,193 instances, 8,145 hold cells

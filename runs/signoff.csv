@@ -17,16 +17,16 @@ channel_group,wire_length_um,253177
 nabarlek_seq,bench_publish_gbps,200.001
 nabarlek_seq,bench_release_latency_cycles,13
 nabarlek_seq,bench_skew_publish_gbps,200.001
-nabarlek_seq,cell_area_um2,10891.9
+nabarlek_seq,cell_area_um2,10850.6
 nabarlek_seq,core_area_um2,156682
 nabarlek_seq,die_area_um2,160272
 nabarlek_seq,excepted_endpoints,4111
-nabarlek_seq,exceptions,15
-nabarlek_seq,hold_slack_ns,-0.15607
+nabarlek_seq,exceptions,18
+nabarlek_seq,hold_slack_ns,0.00355
 nabarlek_seq,max_delays_ns,1.2
 nabarlek_seq,period_ns,1.2047
-nabarlek_seq,power_mw,231.803
-nabarlek_seq,setup_slack_ns,-0.090817
+nabarlek_seq,power_mw,231.743
+nabarlek_seq,setup_slack_ns,-0.001198
 nabarlek_seq,synth_cells,50683
-nabarlek_seq,timed_endpoints,72881
-nabarlek_seq,wire_length_um,786244
+nabarlek_seq,timed_endpoints,72858
+nabarlek_seq,wire_length_um,788009
