@@ -142,6 +142,34 @@ if {$unmatched > 0} {
 }
 set_propagated_clock [all_clocks]
 
+# GATED SCAN REGISTERS WHILE SHIFTING
+# The run-time libraries above let a clock gate whose enable is held at 0
+# pass its clock while its test pin is at 1, as the silicon does, where
+# sign-off's stock model stops it and leaves the registers behind it
+# untimed. Those registers shift through SI, which is timed here. The kit
+# states the D pin's setup and hold only while SE is 0 (when "!SE"), and
+# the timer does not apply that condition, so D is left out on exactly these
+# registers where SE is held at 1. Elsewhere both runs read D as sign-off
+# does.
+set gated_d 0
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set test [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  if {[sta::pin_sim_logic_value $enable] ne "0" || [sta::pin_sim_logic_value $test] ne "1"} {
+    continue
+  }
+  set gclk [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
+    set register [get_cells -of_objects $pin]
+    set scan_enable [get_pins -quiet -of_objects $register -filter "lib_pin_name == SE"]
+    if {[llength $scan_enable] == 1 && [sta::pin_sim_logic_value $scan_enable] eq "1"} {
+      set_disable_timing -from CLK -to D $register
+      incr gated_d
+    }
+  }
+}
+puts "$gated_d registers behind a gate held off while shifting: D left out, SI timed"
+
 # The partition's SRAMs take the same 10% as in the partition's own SDC.
 # The top's SDC can't name them, because its own flow reads the partition
 # as a macro.
