@@ -293,7 +293,9 @@ The tree is now built around a trunk and levels (``flow/cts_root.tcl``,
   last 80 to 120 ps differ, so OCV and the timer's reconvergence credit leave
   their hold paths nearly as they would be on an ideal clock.
 * Clock gates are cloned for every cluster of about 16 registers, on the
-  fabric clock too. The clone's own delay still puts its registers some
+  fabric clock too. The clusters are drawn by distance, and a dense group
+  could take 29 to 40 registers, which broke the clock slew limit at TT
+  (run 11), so a cluster of more than 20 is split again. The clone's own delay still puts its registers some
   45 ps after the free ones on the same tap. Moving each clone one level up
   its tree was tried on the first pass's placement and made it worse (the
   clones' delay rose to 95 to 130 ps).
