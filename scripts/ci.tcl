@@ -85,7 +85,7 @@ if {$suite == "ci"} {
         step vt_mix_$level [list tclsh scripts/check_vt_mix.tcl build/$level/6_final.v]
     }
     step scan_flush_channel_group [list tclsh scripts/scan_flush.tcl channel_group build/channel_group/6_final.odb build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_channel_group]
-    step scan_flush_nabarlek_seq [list tclsh scripts/scan_flush.tcl nabarlek_seq build/nabarlek_seq/6_final.odb build/nabarlek_seq/reports/4_place_scan_chains.txt build/channel_group/6_final.v build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_nabarlek_seq]
+    step scan_flush_nabarlek_seq [list tclsh scripts/scan_flush.tcl nabarlek_seq build/nabarlek_seq/6_final.odb build/nabarlek_seq/reports/5_cts_scan_chains.txt build/channel_group/6_final.v build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_nabarlek_seq]
     step shift_exceptions [list env ODB=build/nabarlek_seq/6_final.odb openroad -no_init -no_splash -exit scripts/check_shift_exceptions.tcl]
     step reset_sim [list tclsh scripts/reset_sim.tcl build/nabarlek_seq/6_final.v build/channel_group/6_final.v $out/reset_sim]
     step flat_timing [list tclsh scripts/run_flat_timing.tcl $out/flat_timing -top_report build/signoff/nabarlek_seq/report.json]
