@@ -271,7 +271,8 @@ if {$level == "nabarlek_seq"} {
 
 # SCAN CHAINS
 # Each scan_in reaches a scan flop's SI, and each scan_out is driven by a
-# scan flop's QN, through buffers and inverters at most. At the top a chain
+# scan flop's QN, through buffers, inverters and the chain's tail latch at
+# most. At the top a chain
 # may start or end at a partition's own scan pins. The top's main chains end
 # at the PHY, and the wire back to the west scan_out pins carries up to 14
 # buffers, so up to 24 are followed.
@@ -320,6 +321,12 @@ proc driven_by_flop {net depth} {
       return 1
     }
     if {[[$inst getMaster] isBlock] && [string match scan_out* $pin]} {
+      return 1
+    }
+    # A main chain ends in a tail latch on the main level, which passes the
+    # last flop's bit on: its D is followed, and its clock is not.
+    if {[string match DHL* [[$inst getMaster] getName]] && $pin == "Q" &&
+        [driven_by_flop [[$inst findITerm D] getNet] [expr {$depth + 1}]]} {
       return 1
     }
     if {[buffer $inst]} {
