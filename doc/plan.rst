@@ -257,6 +257,16 @@ port register of ``scan_out`` a main-level one, within the port skew window
 of ``clk_main``. The latch closes half a period after the main edge, and
 the PHY flop's next bit leaves a period less about 330 ps after that edge,
 which leaves about 270 ps of hold in the functional mode at SS.
+At placement the chains are stitched by location within each rank, before
+the tree exists. Once the tree is built, the top regroups each run of
+directly linked flops of one rank by clock net: a net's flops keep their
+order, the nets follow in the order of their first flop, and each window of
+four nets shifts from the latest net at SS to the earliest. A shift step
+between two clone nets gets no clock path credit below their split and
+needs a hold cell even where both nets arrive together, while a step inside
+one net does not (run record 12). The chains keep their lengths, ends and
+lockup latches, and the order after the tree is written to
+``5_cts_scan_chains.txt``, which the scan flush reads.
 Synchronizer first stages are not scan flops. In shift mode the
 fabric-to-main configuration crossings have no hold check, because every
 endpoint is bypassed while ``scan_en`` is high or, for the request
@@ -732,24 +742,16 @@ Open items
   which allows 76,500 at synthesis. The ingress lanes, the return buffers
   (6,144 flops for 4 x 8 x 192 bits) and the counters with their crossing
   copies make up most of it, and the function needs each of them.
-* The top's hold cells are 13.1% of its cells in release 1.0 (run 11)
-  against a target of 5%. The lane inputs take 3,911 of them, three HB4xp67
-  cells on each of the 1,280 bits, because the gated lane port registers
-  stand about 60 ps after the mean register arrival from which the inputs
-  are timed. The scan steps between gated registers of one level take about
-  5,500, one each, since neighbouring flops hang on different clones of
-  their gates. A port level at the mean for the lane port registers was
-  tried and could not bring them forward (run 11). Ordering each level's
-  chain segment by the clones' arrival, and lane port registers without a
-  clock gate, are the next steps.
-* The same lane input paths miss setup at SS by 1.2 ps on 2 endpoints in
-  release 1.0, as the hold cells on them take about 330 ps.
-* The main chains end on the PHY branch, so their tail flops, which drive
-  scan_out, fail the port skew window of clk_main by 291 ps. The main-level
-  tail latch described under Modes (``scan_tail_N``) is committed after
-  release 1.0 and has been built through the clock tree only.
-* Max slew misses at SS on the ``part_data`` inverters, which drive long
-  wires to two partitions' pins, and the clock slew at TT misses on 70
-  return buffer clock pins by up to 8.7 ps. The ECO's upsizing of such
-  drivers is committed after release 1.0 and has been tried on run 10's
-  routed database only.
+* The top's hold cells are 4.7% of its cells in run 12 (13.1% in release
+  1.0), once the chains are regrouped by clock net after the tree. The lane
+  inputs still carry about three HB4xp67 cells a bit, because the gated
+  lane port registers stand about 60 ps after the mean register arrival
+  from which the inputs are timed. Lane port registers without a clock gate
+  are the next step there.
+* In shift mode the lane inputs miss hold at FF by 9.1 ps (run 12): the
+  flow repairs hold with the functional SDC only, and the shift SDC counts
+  the inputs from a scan_clk reference register on the return level.
+* In run 12 the lane inputs meet setup at SS, every main chain ends in its
+  tail latch, and one of those latches stands 68.9 ps after the main
+  registers' mean at SS against the 60.2 ps port window. One ``part_data``
+  inverter misses the slew limit at SS by 15.8 ps after the ECO's upsizing.

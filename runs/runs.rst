@@ -142,3 +142,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations, DRC and LVS pass
      - 75.8% utilization, 69,193 instances, 8,145 hold cells
+   * - 12 partition
+     - channel_group
+     - GDS with ECO, SIGNOFF PASS (28 checks)
+     - +111.6
+     - 0
+     - +6.76 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.50% utilization, 204.336 x 118.8 um
+   * - 12 top
+     - nabarlek_seq
+     - GDS with ECO, SIGNOFF OPEN (slack, clocks, electrical)
+     - +18.3 (SS); shift -44.5 (SS, tx_ready paths)
+     - -2,562.8 (shift SS)
+     - +10.5 (SS), -5.5 (FF); shift -9.1 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 75.5% utilization, 57,080 cells, 2,699 hold cells

@@ -2,31 +2,31 @@ name,figure,value
 channel_group,bench_publish_gbps,200.001
 channel_group,bench_release_latency_cycles,13
 channel_group,bench_skew_publish_gbps,200.001
-channel_group,cell_area_um2,4713.03
+channel_group,cell_area_um2,4681
 channel_group,core_area_um2,22897.8
 channel_group,die_area_um2,24275.1
 channel_group,excepted_endpoints,0
 channel_group,exceptions,2
-channel_group,hold_slack_ns,0.005817
+channel_group,hold_slack_ns,0.006762
 channel_group,period_ns,1.2047
-channel_group,power_mw,37.7425
-channel_group,setup_slack_ns,0.103982
+channel_group,power_mw,37.7194
+channel_group,setup_slack_ns,0.111605
 channel_group,synth_cells,28539
 channel_group,timed_endpoints,22722
-channel_group,wire_length_um,253177
+channel_group,wire_length_um,249313
 nabarlek_seq,bench_publish_gbps,200.001
 nabarlek_seq,bench_release_latency_cycles,13
 nabarlek_seq,bench_skew_publish_gbps,200.001
-nabarlek_seq,cell_area_um2,10850.6
+nabarlek_seq,cell_area_um2,10362.7
 nabarlek_seq,core_area_um2,156682
 nabarlek_seq,die_area_um2,160272
-nabarlek_seq,excepted_endpoints,4111
-nabarlek_seq,exceptions,18
-nabarlek_seq,hold_slack_ns,0.00355
+nabarlek_seq,excepted_endpoints,4132
+nabarlek_seq,exceptions,17
+nabarlek_seq,hold_slack_ns,-0.009079
 nabarlek_seq,max_delays_ns,1.2
 nabarlek_seq,period_ns,1.2047
-nabarlek_seq,power_mw,231.743
-nabarlek_seq,setup_slack_ns,-0.001198
+nabarlek_seq,power_mw,232.397
+nabarlek_seq,setup_slack_ns,-0.044469
 nabarlek_seq,synth_cells,50683
-nabarlek_seq,timed_endpoints,72858
-nabarlek_seq,wire_length_um,788009
+nabarlek_seq,timed_endpoints,73341
+nabarlek_seq,wire_length_um,811213
