@@ -277,11 +277,13 @@ full run has built them.
   and +4.2 ps FF with ``scan_en`` free, routing clean. It took 4,394 s at 6
   threads while sign-off ran beside it, most of it in three detailed-route
   passes over the whole die.
-* Shift exception from ``tx_ready`` to the transmit D pins (a8214b2).
-  ``signoff run --only slack,exceptions`` on run 12's layout with it: shift
-  setup at SS passes, every one of 18 exceptions matches a path, and the
-  other slack items read as in the full run. The shift-exception check
-  finds 687 of 688 endpoints bypassed.
+* Shift exception from ``tx_ready`` to the transmit D pins (a8214b2, taken
+  back). ``signoff run --only slack,exceptions`` on run 12's layout with it:
+  shift setup at SS passed, every one of 18 exceptions matched a path, and
+  the shift-exception check found 687 of 688 endpoints bypassed. The early
+  signoff run in CI then failed its crossings item: a false path leaves a
+  clk_main to scan_clk crossing without a bound. The commit was reverted,
+  and the paths stay a listed miss.
 * Floorplan check through the tail latch (1fdae6f), as above.
 
 Not checked
