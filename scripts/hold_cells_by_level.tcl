@@ -101,8 +101,10 @@ proc delay_cell {inst} {
 
 set endpoints [dict create]
 set hold_cells 0
+# Hold repair names its cells hold*, and the mend stage after the ECO
+# mend_hold_*.
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![string match hold* [$inst getName]] && ![string match mend_hold_* [$inst getName]]} {
     continue
   }
   incr hold_cells
@@ -130,7 +132,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$hold_cells == 0} {
-  stop "no hold cell (hold*) in $::env(ODB)"
+  stop "no hold cell (hold* or mend_hold_*) in $::env(ODB)"
 }
 
 # GROUPS
