@@ -742,16 +742,18 @@ Open items
   which allows 76,500 at synthesis. The ingress lanes, the return buffers
   (6,144 flops for 4 x 8 x 192 bits) and the counters with their crossing
   copies make up most of it, and the function needs each of them.
-* The top's hold cells are 4.7% of its cells in run 12 (13.1% in release
+* The top's hold cells are 4.83% of its cells in run 13 (13.1% in release
   1.0), once the chains are regrouped by clock net after the tree. The lane
   inputs still carry about three HB4xp67 cells a bit, because the gated
   lane port registers stand about 60 ps after the mean register arrival
   from which the inputs are timed. Lane port registers without a clock gate
   are the next step there.
-* In shift mode the lane inputs miss hold at FF by 9.1 ps (run 12): the
-  flow repairs hold with the functional SDC only, and the shift SDC counts
-  the inputs from a scan_clk reference register on the return level.
-* In run 12 the lane inputs meet setup at SS, every main chain ends in its
-  tail latch, and one of those latches stands 68.9 ps after the main
-  registers' mean at SS against the 60.2 ps port window. One ``part_data``
-  inverter misses the slew limit at SS by 15.8 ps after the ECO's upsizing.
+* Hold is mended after the ECO in both modes (``flow/mend.tcl`` after
+  ``flow/mend_shift.tcl``): the shift SDC counts the lane inputs from a
+  scan_clk reference register on the return level, which the functional
+  repair never reads, and in run 12 they missed hold at FF by 9.1 ps. In
+  run 13 they pass at +3.9 ps. The same stage takes a hold cell off a shift
+  path that breaks its 1.2 ns bound (``tx_ready``, +14.8 ps at SS), moves a
+  chain tail latch outside the port window to a leaf near the main
+  registers' mean (41.6 ps at SS, at most 60.2), and upsizes drivers near
+  the slew limit (304.4 ps at SS, at most 320).

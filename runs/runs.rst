@@ -160,3 +160,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations, DRC and LVS pass
      - 75.5% utilization, 57,080 cells, 2,699 hold cells
+   * - 13 partition
+     - channel_group
+     - GDS with ECO and mend, SIGNOFF PASS (28 checks)
+     - +111.6
+     - 0
+     - +6.76 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.50% utilization, 204.336 x 118.8 um
+   * - 13 top
+     - nabarlek_seq
+     - GDS with ECO and mend, SIGNOFF PASS (29 checks)
+     - +17.6 (SS); shift +14.8 (SS)
+     - 0
+     - +17.2 (SS), +4.7 (FF); shift +3.9 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 75.5% utilization, 57,150 cells, 2,763 hold cells

@@ -17,16 +17,16 @@ channel_group,wire_length_um,249313
 nabarlek_seq,bench_publish_gbps,200.001
 nabarlek_seq,bench_release_latency_cycles,13
 nabarlek_seq,bench_skew_publish_gbps,200.001
-nabarlek_seq,cell_area_um2,10362.7
+nabarlek_seq,cell_area_um2,10367.1
 nabarlek_seq,core_area_um2,156682
 nabarlek_seq,die_area_um2,160272
 nabarlek_seq,excepted_endpoints,4132
 nabarlek_seq,exceptions,17
-nabarlek_seq,hold_slack_ns,-0.009079
+nabarlek_seq,hold_slack_ns,0.001374
 nabarlek_seq,max_delays_ns,1.2
 nabarlek_seq,period_ns,1.2047
-nabarlek_seq,power_mw,232.397
-nabarlek_seq,setup_slack_ns,-0.044469
+nabarlek_seq,power_mw,232.404
+nabarlek_seq,setup_slack_ns,0.014837
 nabarlek_seq,synth_cells,50683
 nabarlek_seq,timed_endpoints,73341
-nabarlek_seq,wire_length_um,811213
+nabarlek_seq,wire_length_um,811374
