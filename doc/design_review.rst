@@ -117,7 +117,7 @@ brought to it; the others quote release 1.0 (run 11).
      - serious
      - clk_main_out forwards the main clock from the trunk's west end, and the lanes are timed against it
      - sign-off timing on the lane ports; own check of clk_main_out against the mean arrival
-     - passed in run 13: clk_main_out stands -4.4 ps from the registers' mean at SS and +11.5 ps at FF against 30 ps (-4.5 and +11.4 in run 12), settled by the ECO on the routed wires. Failed in run 11: 39.0 ps at SS and 41.0 ps at FF (61.1 and 54.4 in run 10). The tree settles it to the mean on placement parasitics, and routing moves the mean; the lane ports pass their budgets in signoff
+     - passed in runs 13 and 14: clk_main_out stands -4.4 ps from the registers' mean at SS and +11.5 ps at FF against 30 ps (-4.5 and +11.4 in run 12), settled by the ECO on the routed wires. Failed in run 11: 39.0 ps at SS and 41.0 ps at FF (61.1 and 54.4 in run 10). The tree settles it to the mean on placement parasitics, and routing moves the mean; the lane ports pass their budgets in signoff
    * - S3
      - A captured tx_ready loses one message and repeats another at every PHY stall
      - serious
@@ -147,7 +147,7 @@ brought to it; the others quote release 1.0 (run 11).
      - serious
      - The top's registers that feed the partitions (lanes, spine and configuration) come a designed step after the partitions' registers, so the broadcast runs from a later to an earlier clock
      - top hold at SS and FF on the partition input pins (flow and signoff); flat timing at both corners; hold buffer count in the run record
-     - functional hold at the partition input pins passes at SS, TT and FF in signoff (run 13), with 2,763 hold cells at the top (4.83%, under the 5% target; 13.1% in run 11); flat timing passes setup and hold in both modes at SS and FF (run 13; in run 12 it missed on one scan step inside the top)
+     - functional hold at the partition input pins passes at SS, TT and FF in signoff (runs 13 and 14), with 2,763 hold cells at the top (4.83%, under the 5% target; 13.1% in run 11); flat timing passes setup and hold in both modes at SS and FF (runs 13 and 14; in run 12 it missed on one scan step inside the top)
    * - V2
      - A PHY branch as early as possible meets tx_data hold at FF by only 4 to 14 ps, less once OCV acts on the PHY's ref_clk to tx_clk arc
      - serious
@@ -195,7 +195,7 @@ brought to it; the others quote release 1.0 (run 11).
      - serious if port registers are gated
      - Keep port registers free or give them a tap of their own at the mean
      - signoff port skew on clk_main at SS and FF
-     - passed in run 13: all 1,305 clk_main port registers lie within the port skew window at SS, TT and FF (worst 41.6 ps at SS, a chain tail latch, against 60.2). In run 11 the eight main chain tails, PHY branch flops, failed it; in run 12 one tail latch stood at 68.9 ps, and the mend stage moved its clock to a leaf near the mean
+     - passed in runs 13 and 14: all 1,305 clk_main port registers lie within the port skew window at SS, TT and FF (worst 41.6 ps at SS, a chain tail latch, against 60.2). In run 11 the eight main chain tails, PHY branch flops, failed it; in run 12 one tail latch stood at 68.9 ps, and the mend stage moved its clock to a leaf near the mean
    * - W5
      - Within a tap, gated registers arrive 45 ps after the free ones, so a free-to-gated path has about -5 ps of hold at SS and -7 ps at FF before logic
      - minor

@@ -8,10 +8,9 @@ are in the Nabarlek-SEQ interface specification, and the budgets are derived
 in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
-Both levels give SIGNOFF PASS on run 13's layout, and signoff/pending is
-empty. That run kept the top's stages up to routing from the run before it;
-the closing run from a clean checkout is still to be made. The README gives
-the status of every target.
+Both levels give SIGNOFF PASS in run 14, one ``make signoff`` from a clean
+checkout with an empty build folder, and signoff/pending is empty. The
+README gives the status of every target.
 
 Hand-off views
 --------------

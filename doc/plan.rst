@@ -742,7 +742,7 @@ Open items
   which allows 76,500 at synthesis. The ingress lanes, the return buffers
   (6,144 flops for 4 x 8 x 192 bits) and the counters with their crossing
   copies make up most of it, and the function needs each of them.
-* The top's hold cells are 4.83% of its cells in run 13 (13.1% in release
+* The top's hold cells are 4.83% of its cells in runs 13 and 14 (13.1% in release
   1.0), once the chains are regrouped by clock net after the tree. The lane
   inputs still carry about three HB4xp67 cells a bit, because the gated
   lane port registers stand about 60 ps after the mean register arrival
@@ -752,7 +752,7 @@ Open items
   ``flow/mend_shift.tcl``): the shift SDC counts the lane inputs from a
   scan_clk reference register on the return level, which the functional
   repair never reads, and in run 12 they missed hold at FF by 9.1 ps. In
-  run 13 they pass at +3.9 ps. The same stage takes a hold cell off a shift
+  runs 13 and 14 they pass at +3.9 ps. The same stage takes a hold cell off a shift
   path that breaks its 1.2 ns bound (``tx_ready``, +14.8 ps at SS), moves a
   chain tail latch outside the port window to a leaf near the main
   registers' mean (41.6 ps at SS, at most 60.2), and upsizes drivers near

@@ -178,3 +178,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations, DRC and LVS pass
      - 75.5% utilization, 57,150 cells, 2,763 hold cells
+   * - 14 partition (clean checkout)
+     - channel_group
+     - GDS from synthesis, SIGNOFF PASS (27 checks; 28 in ``--release``)
+     - +111.6
+     - 0
+     - +6.76 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.50% utilization, 204.336 x 118.8 um
+   * - 14 top (clean checkout)
+     - nabarlek_seq
+     - GDS from synthesis, SIGNOFF PASS (28 checks)
+     - +17.6 (SS); shift +14.8 (SS)
+     - 0
+     - +17.2 (SS), +4.7 (FF); shift +3.9 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 75.5% utilization, 57,150 cells, 2,763 hold cells
