@@ -33,8 +33,9 @@ build/handoff/. With ``HANDOFF_UPDATE=0`` the levels are taken as they stand.
      - ``channel_group.v``, ``channel_group_{ss,tt,ff}.spef``, ``channel_group.gds``
      - the final netlist, extraction and GDS of the partition
    * - channel_group
-     - ``channel_group_func.sdc``, ``channel_group_shift.sdc``
-     - the partition's SDC of each mode, read on the final layout
+     - ``channel_group_{func,shift}_{ss,tt,ff}.sdc``
+     - the partition's SDC of each mode, read on the final layout one mode
+       and one corner a session
    * - serdes_phy
      - ``serdes_phy.lef``, ``serdes_phy_{ss,tt,ff}.lib``, ``serdes_phy.sv``
        with the bench package ``serdes_phy_tb_pkg.sv`` that it reads
@@ -43,8 +44,9 @@ build/handoff/. With ``HANDOFF_UPDATE=0`` the levels are taken as they stand.
      - ``nabarlek_seq.v``, ``nabarlek_seq_{ss,tt,ff}.spef``
      - the final netlist and extraction of the top
    * - nabarlek_seq
-     - ``nabarlek_seq_func.sdc``, ``nabarlek_seq_shift.sdc``
-     - the top's SDC of each mode, read on the final layout
+     - ``nabarlek_seq_{func,shift}_{ss,tt,ff}.sdc``
+     - the top's SDC of each mode, read on the final layout one mode and one
+       corner a session
    * - nabarlek_seq
      - ``nabarlek_seq.gds``, ``nabarlek_seq_flat.gds``
      - the top's GDS, and the same with the partition's GDS merged in
@@ -53,9 +55,46 @@ Each SDC is read in an OpenROAD session on the final layout with its
 parasitics and written back by ``write_sdc``. The port budgets that the
 committed SDCs count from the registers' mean clock arrival therefore stand
 as numbers against a reference register near that mean, and the hand-off SDCs
-need no project script. For the partition, the writer also checks that every
-port but ``clk`` has a maximum delay outside the partition of exactly 40% of
-the period (481.88 ps in ``func``, 4,000 ps in ``shift``) and a minimum of 0.
+need no project script. That register and its arrival are the corner's own,
+so each session loads one corner's cell, partition and PHY views only and
+writes the SDC of that mode and corner (``flow/handoff_sdc.tcl``). In
+``shift`` the session reads run-time copies of the sequential libraries
+without the clock gates' ``when (ENA) + (!ENA * SE)`` condition on GCLK, so
+that the registers behind a gate count in the mean arrival while
+``scan_en`` is held at 1; with the stock libraries 13,207 gated registers
+dropped out of the ``scan_clk`` mean at SS (run record 14, "Flat timing
+beside the top"). The reference registers are those that ``signoff`` picks
+at each mode and corner, and each session's log names them.
+
+For the partition, the writer also checks that every port but ``clk`` has a
+maximum delay outside the partition of exactly 40% of the period (481.88 ps
+in ``func``, 4,000 ps in ``shift``) and a minimum of 0, against the
+reference arrival of its corner, and fails otherwise (seen to fail on
+tests/cases/channel_group_budget_wide.sdc, run record 15).
+
+Which file integration loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - analysis
+     - SDC
+   * - functional setup at the slow corner
+     - ``*_func_ss.sdc`` with the SS views (``*_ss.lib``, ``*_ss.spef``)
+   * - functional timing at the typical corner (power, clock slew)
+     - ``*_func_tt.sdc`` with the TT views
+   * - functional hold at the fast corner
+     - ``*_func_ff.sdc`` with the FF views
+   * - scan shift at SS, TT and FF
+     - ``*_shift_{ss,tt,ff}.sdc`` with the views of the same corner
+   * - flat timing of the whole die
+     - the top's file of the mode and corner, with the partition's netlist
+       and SPEF under each copy (``scripts/run_flat_timing.tcl``)
+
+A file of one corner read with another corner's views times the ports
+against a reference register that was picked at the wrong corner; the
+budgets are then off by the difference between the two registers' arrivals.
 
 The ASAP7 extraction rules hold one corner, so each corner's SPEF is that one
 extraction under the corner's name, and the corners differ only in their

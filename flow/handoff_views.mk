@@ -9,11 +9,12 @@ TOP_DIR := build/nabarlek_seq
 CORNERS := ss tt ff
 MODES := func shift
 
+SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),_$(mode)_$(corner).sdc))
 GROUP_VIEWS := $(addprefix $(H)/channel_group/channel_group,.lef .v .gds \
-  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc))
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(SDC_VIEWS))
 PHY_VIEWS := $(addprefix $(H)/serdes_phy/,$(notdir $(wildcard views/serdes_phy/serdes_phy.lef views/serdes_phy/serdes_phy_*.lib views/serdes_phy/serdes_phy.sv)) serdes_phy_tb_pkg.sv)
 TOP_VIEWS := $(addprefix $(H)/nabarlek_seq/nabarlek_seq,.v .gds _flat.gds \
-  $(foreach corner,$(CORNERS),_$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc))
+  $(foreach corner,$(CORNERS),_$(corner).spef) $(SDC_VIEWS))
 
 .PHONY: all
 .DELETE_ON_ERROR:
@@ -44,19 +45,23 @@ $(H)/nabarlek_seq/nabarlek_seq_%.spef: $(TOP_DIR)/6_final.spef ; $(copy)
 
 # CONSTRAINTS
 # Each mode's SDC is read on the final layout and written back with every
-# measured arrival and derived budget as a number or reference pin.
-HANDOFF_SDC = LEVEL=$(1) BUILD_DIR=build/$(1) MODE=$* OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+# measured arrival and derived budget as a number or reference pin, one mode
+# and one corner a session (channel_group_func_ss.sdc and so on), since the
+# reference register and its arrival are the corner's own.
+HANDOFF_SDC = LEVEL=$(1) BUILD_DIR=build/$(1) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+  OUT=$@ FLOW_HOME=$(FLOW_HOME) \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(H)/logs/$(notdir $(basename $@)).log 2>&1 \
   || { tail -20 $(H)/logs/$(notdir $(basename $@)).log; exit 1; }
 
 $(H)/channel_group/channel_group_%.sdc: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.spef $(wildcard constraints/channel_group*.sdc) flow/handoff_sdc.tcl
 	@mkdir -p $(dir $@) $(H)/logs
 	$(call HANDOFF_SDC,channel_group)
-	grep -h "budget" $(H)/logs/$(notdir $(basename $@)).log
+	grep -h "^budget\|^reference" $(H)/logs/$(notdir $(basename $@)).log
 
-$(H)/nabarlek_seq/nabarlek_seq_%.sdc: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(GROUP_DIR)/abstract/channel_group_ss.lib $(wildcard constraints/nabarlek_seq*.sdc) flow/handoff_sdc.tcl
+$(H)/nabarlek_seq/nabarlek_seq_%.sdc: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(foreach corner,$(CORNERS),$(GROUP_DIR)/abstract/channel_group_$(corner).lib) $(wildcard constraints/nabarlek_seq*.sdc) flow/handoff_sdc.tcl
 	@mkdir -p $(dir $@) $(H)/logs
 	$(call HANDOFF_SDC,nabarlek_seq)
+	grep -h "^reference" $(H)/logs/$(notdir $(basename $@)).log
 
 # GDS
 # The top alone keeps the partition as an empty cell, and the flat GDS has

@@ -146,29 +146,40 @@ set_propagated_clock [all_clocks]
 # The run-time libraries above let a clock gate whose enable is held at 0
 # pass its clock while its test pin is at 1, as the silicon does, where
 # sign-off's stock model stops it and leaves the registers behind it
-# untimed. Those registers shift through SI, which is timed here. The kit
-# states the D pin's setup and hold only while SE is 0 (when "!SE"), and
-# the timer does not apply that condition, so D is left out on exactly these
-# registers where SE is held at 1. Elsewhere both runs read D as sign-off
-# does.
-set gated_d 0
+# untimed (in shift, the lane skid registers behind u_skid_gate, whose
+# enable port_block holds at 0 under test_mode). Their SI pins are timed and
+# judged here as every other register's are. Their D pins are timed and
+# listed but not judged (see ENDPOINTS): the kit states the D pin's setup
+# and hold only while SE is 0 (when "!SE"), and the timer does not apply
+# that condition. On the registers that sign-off clocks, D is read while
+# shifting and judged, as sign-off reads it. Both pins of these registers
+# are reported on their own in gated.txt. The registers are found through
+# any clock buffers and inverters below the gate.
+proc clocked_registers {driver} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_register_clock]} {
+      lappend found $cell
+      continue
+    }
+    set master [get_lib_cells -of_objects $cell]
+    if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+      lappend found {*}[clocked_registers [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  return $found
+}
+set gated_registers {}
 foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
   set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
   set test [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
   if {[sta::pin_sim_logic_value $enable] ne "0" || [sta::pin_sim_logic_value $test] ne "1"} {
     continue
   }
-  set gclk [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
-    set register [get_cells -of_objects $pin]
-    set scan_enable [get_pins -quiet -of_objects $register -filter "lib_pin_name == SE"]
-    if {[llength $scan_enable] == 1 && [sta::pin_sim_logic_value $scan_enable] eq "1"} {
-      set_disable_timing -from CLK -to D $register
-      incr gated_d
-    }
-  }
+  lappend gated_registers {*}[clocked_registers [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
 }
-puts "$gated_d registers behind a gate held off while shifting: D left out, SI timed"
+puts "[llength $gated_registers] registers behind a clock gate whose enable is held at 0 and test pin at 1"
 
 # The partition's SRAMs take the same 10% as in the partition's own SDC.
 # The top's SDC can't name them, because its own flow reads the partition
@@ -233,10 +244,8 @@ if {[llength $missing] > 0} {
 }
 
 # SLACK
-set setup [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold [worst_slack -min]
-set hold_tns [total_negative_slack -min]
+# The run's figures are the worst and total negative slack of the judged
+# endpoints below; worst_slack would take in the gated registers' D pins too.
 foreach delay {max min} {
   if {[llength [find_timing_paths -path_delay $delay]] == 0} {
     stop "no $delay path is timed"
@@ -254,9 +263,24 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 # top's own endpoints (its registers, ports and macro pins), which the top's
 # sign-off also times, and those inside the partitions, which it reads only
 # through the partition's abstract.
+#
+# The D pins of the registers behind a gate held off while shifting are
+# timed and listed, but not judged: the kit states a scan flop's D setup
+# and hold only while SE is 0 (when "!SE"), and SE is held at 1 on them.
+# Sign-off clocks none of these registers, so it has no figure of its own
+# to set beside them (signoff/pending, shift_gated_registers). Their worst
+# D figures stand in gated.txt and the summary.
+set unjudged {}
+foreach register $gated_registers {
+  foreach pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == D"] {
+    dict set unjudged [get_full_name $pin] 1
+  }
+}
 set endpoints [open $run_dir/endpoints.txt w]
 set checks [open $run_dir/checks.txt w]
 set timed {}
+set judged_worst {max 1e30 min 1e30}
+set judged_tns {max 0.0 min 0.0}
 foreach delay {max min} {
   set worst {}
   set count {}
@@ -266,6 +290,19 @@ foreach delay {max min} {
     set pin [get_full_name [$end pin]]
     if {![[$end pin] is_top_level_port]} {
       dict set timed [get_full_name [[$end pin] instance]] 1
+    }
+    if {[dict exists $unjudged $pin]} {
+      if {$slack < 0.0} {
+        puts $endpoints [format "%-6s %-9s %9.1f  %s -> %s (not judged: D while SE is held at 1, behind a gate held off)" \
+          $delay gated_D $slack [get_full_name [get_property $end startpoint]] $pin]
+      }
+      continue
+    }
+    if {$slack < [dict get $judged_worst $delay]} {
+      dict set judged_worst $delay $slack
+    }
+    if {$slack < 0.0} {
+      dict set judged_tns $delay [expr {[dict get $judged_tns $delay] + $slack}]
     }
     set level [expr {[lindex [split $pin /] 0] in $groups ? "partition" : "top"}]
     set key "[string map {{ } _} [$end check_role]] $level"
@@ -288,6 +325,64 @@ foreach delay {max min} {
 }
 close $endpoints
 close $checks
+set setup [dict get $judged_worst max]
+set setup_tns [dict get $judged_tns max]
+set hold [dict get $judged_worst min]
+set hold_tns [dict get $judged_tns min]
+
+# GATED REGISTERS' ENDPOINTS
+# Each data pin (D, SI) of the registers found behind a gate held off while
+# shifting, with its worst setup and hold. A pin that is not held constant
+# and ends no timed path fails the run.
+set gated [open $run_dir/gated.txt w]
+set gated_untimed {}
+set gated_worst {}
+foreach register $gated_registers {
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    set name [get_property $pin lib_pin_name]
+    if {$name ni {D SI}} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      dict incr gated_worst "$name held"
+      continue
+    }
+    foreach delay {max min} {
+      set path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $path] == 0} {
+        lappend gated_untimed "[get_full_name $pin] ($delay)"
+        continue
+      }
+      set slack [get_property $path slack]
+      set key "$name $delay"
+      dict incr gated_worst "$name $delay count"
+      if {![dict exists $gated_worst $key] || $slack < [lindex [dict get $gated_worst $key] 0]} {
+        dict set gated_worst $key [list $slack [get_full_name [get_property $path startpoint]] [get_full_name $pin]]
+      }
+    }
+  }
+}
+puts $gated "registers [llength $gated_registers]"
+foreach name {D SI} {
+  foreach delay {max min} {
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    if {[dict exists $gated_worst "$name $delay"]} {
+      lassign [dict get $gated_worst "$name $delay"] slack start end
+      puts $gated [format "%-2s %-5s pins %d worst %.1f path %s -> %s%s" $name $check \
+        [dict get $gated_worst "$name $delay count"] $slack $start $end \
+        [expr {$name eq "D" ? " (not judged)" : ""}]]
+    } else {
+      puts $gated [format "%-2s %-5s pins 0" $name $check]
+    }
+  }
+  if {[dict exists $gated_worst "$name held"]} {
+    puts $gated [format "%-2s held  pins %d" $name [dict get $gated_worst "$name held"]]
+  }
+}
+close $gated
+if {[llength $gated_untimed] > 0} {
+  stop "[llength $gated_untimed] data pins of gated registers end no timed path (first: [join [lrange $gated_untimed 0 4] ", "])"
+}
 
 # UNTIMED REGISTERS
 # Every register must end at least one timed path, for setup, hold,

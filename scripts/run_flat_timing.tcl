@@ -40,14 +40,18 @@ if {[llength $only] > 0} {
 }
 file mkdir $out_dir
 
-# The hand-off SDC of each mode holds the port budgets as the top's own
-# session measured them, against a top register near the mean arrival. The
-# committed SDC, read on the flat netlist, would measure the mean over the
-# partitions' registers too and move every port budget.
-foreach mode {func shift} {
-    if {![dict exists $sdc $mode]} {
-        dict set sdc $mode $handoff/nabarlek_seq/nabarlek_seq_$mode.sdc
+# The hand-off SDC of each mode and corner holds the port budgets as the
+# top's own session at that corner measured them, against a top register
+# near the mean arrival of that corner. The committed SDC, read on the flat
+# netlist, would measure the mean over the partitions' registers too and
+# move every port budget. -sdc MODE FILE gives one file for every corner of
+# a mode.
+proc mode_sdc {mode corner} {
+    global sdc handoff
+    if {[dict exists $sdc $mode]} {
+        return [dict get $sdc $mode]
     }
+    return $handoff/nabarlek_seq/nabarlek_seq_${mode}_$corner.sdc
 }
 
 # TOP FIGURES
@@ -93,12 +97,12 @@ foreach run $runs {
     set run_dir $out_dir/${mode}_$corner
     file delete -force $run_dir
     file mkdir $run_dir
-    if {![dict exists $sdc $mode] || $corner ni {ss ff}} {
+    if {$mode ni {func shift} || $corner ni {ss ff}} {
         puts "FAIL flat_timing $run: unknown mode or corner"
         incr errors
         continue
     }
-    set environment [list MODE=$mode CORNER=$corner MODE_SDC=[dict get $sdc $mode] RUN_DIR=$run_dir HANDOFF=$handoff]
+    set environment [list MODE=$mode CORNER=$corner MODE_SDC=[mode_sdc $mode $corner] RUN_DIR=$run_dir HANDOFF=$handoff]
     puts "== flat timing $run"
 
     # A session that runs past 30 minutes is stopped and fails.
@@ -160,6 +164,18 @@ foreach run $runs {
             incr errors
             continue
         }
+        # Sign-off's setup and hold items take latch endpoints with the
+        # flip-flops', so the flat run's latch checks join them here.
+        set check [string map {latch_setup setup latch_hold hold} $check]
+        if {[dict exists $flat $check $level]} {
+            lassign [dict get $flat $check $level] other other_count other_tns other_path
+            if {$other < $slack} {
+                set path $other_path
+                set slack $other
+            }
+            set count [expr {$count + $other_count}]
+            set tns [expr {$tns + $other_tns}]
+        }
         dict set flat $check $level [list $slack $count $tns $path]
     }
     close $channel
@@ -182,11 +198,38 @@ foreach run $runs {
         set difference ""
         if {[dict exists $top_figures $run $check] && [dict exists $flat $check top]} {
             set delta [expr {[lindex [dict get $flat $check top] 0] - [lindex [dict get $top_figures $run $check] 0]}]
-            set difference [format "%+.1f ps%s" $delta [expr {abs($delta) > 5.0 ? " (over 5 ps)" : ""}]]
+            set difference [format "%+.1f ps%s" $delta [expr {abs($delta) > 1.0 ? " (over 1 ps)" : ""}]]
         }
         set row [format "   %-12s %s %s %s  %s" $check {*}$cells $difference]
         puts $row
         puts $summary $row
+    }
+    # REGISTERS BEHIND A GATE HELD OFF
+    # Sign-off leaves the registers behind a clock gate whose enable is held
+    # at 0 and test pin at 1 unclocked in shift; this run times them, and
+    # gives their D and SI pins here.
+    if {[catch {open $run_dir/gated.txt r} channel]} {
+        puts "FAIL flat_timing $run: no gated.txt in $run_dir"
+        incr errors
+    } else {
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        if {![regexp {^registers (\d+)$} [lindex $lines 0] -> gated_count]} {
+            puts "FAIL flat_timing $run: unexpected first line in gated.txt: [lindex $lines 0]"
+            incr errors
+        } else {
+            puts $summary "   registers behind a clock gate held off (enable 0, test pin 1): $gated_count"
+            puts "   registers behind a clock gate held off (enable 0, test pin 1): $gated_count"
+            foreach row [lrange $lines 1 end] {
+                if {![regexp {^(D|SI) +(setup|hold|held) +pins \d+( worst -?[0-9.]+ path .*)?$} $row]} {
+                    puts "FAIL flat_timing $run: unexpected line in gated.txt: $row"
+                    incr errors
+                    continue
+                }
+                puts $summary "     $row"
+                puts "     $row"
+            }
+        }
     }
     foreach check {setup hold} {
         foreach level {top partition} {
