@@ -8,9 +8,10 @@ are in the Nabarlek-SEQ interface specification, and the budgets are derived
 in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
-Both levels give SIGNOFF PASS in run 14, one ``make signoff`` from a clean
-checkout with an empty build folder, and signoff/pending is empty. The
-README gives the status of every target.
+Run 14, one ``make signoff`` from a clean checkout with an empty build
+folder, gives SIGNOFF PASS at both levels. One row stands in
+signoff/pending, a fault of ``signoff`` in shift mode that flat timing
+stands in for. The README gives the status of every target.
 
 Hand-off views
 --------------
@@ -113,8 +114,13 @@ merged over the kit's. Both hand-off GDS files take the partition's copies of
 those cells, which are the kit's.
 
 ``scripts/run_flat_timing.tcl`` times both levels flat from these views, the
-PHY's included, in both modes at SS and FF, and sets each check beside the
-top's own sign-off report.
+PHY's included, in both modes at SS and FF, each run with the top's SDC of
+its mode and corner, and sets each check beside the top's own sign-off
+report. On run 14's build (run 15) every check on the top's endpoints
+equals the top's own figure to within 0.1 ps. In shift it also times the 640 lane skid
+registers, which ``signoff`` leaves without a clock, and reports their D and
+SI pins apart. D is listed but not judged there, since the kit states a scan
+flop's D checks only while SE is 0.
 
 Partition
 ---------
@@ -133,8 +139,8 @@ u_group3  north-east  MX           south
 The gap between the east and west copies of a pair is at most 12 um. All
 919 pins are on M5 along the spine-facing edge. The partition routes M1 to
 M6, and its supply pins are its M6 straps, which the top reaches through its
-M7 straps. The partition's outline is 204.336 x 118.8 um, at 51.64%
-utilization in release 1.0.
+M7 straps. The partition's outline is 204.336 x 118.8 um, at 51.50%
+utilization in run 14.
 
 Every port is registered inside the partition within a few microns of its
 pin, and every top signal that meets it is a flop on the spine, so the

@@ -446,9 +446,9 @@ has been taken.
      - 4,000 / 0 ps
 
 Every port but ``clk`` takes these, counted from the partition's mean clock
-arrival. ``make handoff`` writes them as channel_group_func.sdc and
-channel_group_shift.sdc in build/handoff/channel_group and fails if a port
-differs.
+arrival at each corner. ``make handoff`` writes them one mode and one
+corner a session, as channel_group_func_ss.sdc to channel_group_shift_ff.sdc
+in build/handoff/channel_group, and fails if a port differs.
 
 PHY views
 ~~~~~~~~~
@@ -600,10 +600,10 @@ Loads
      - power
      - current
      - area
-   * - each partition (its own run, five 256x128 SRAMs at 3 mW included)
-     - 37.8 mW
-     - 54.0 mA
-     - 202.5 x 118.8 um
+   * - each partition (its own run 14, five 256x128 SRAMs at 3 mW included)
+     - 37.7 mW
+     - 53.9 mA
+     - 204.336 x 118.8 um
    * - PHY, VDD
      - 60 mW
      - 85.7 mA
@@ -616,9 +616,9 @@ Loads
      -
      - 171.4 mA
      - 60 x 150 um
-   * - top cells (run 08)
-     - 13.7 mW
-     - 19.5 mA
+   * - top cells (run 14)
+     - 15.1 mW
+     - 21.6 mA
      - spine and west column
    * - 64x256 SRAM (4 mW, and 2.4 mW from its Liberty in the analysis)
      - 6.4 mW
@@ -682,49 +682,58 @@ others.
   and south.
 
 The map has 169 VDD, 164 VSS and 11 ``AVDD`` pads. The pad columns over the
-partitions follow the 202.5 um outline; on the run-08 layout the partitions
-sit 1.9 um (west) and 5.8 um (east) further west, which puts the eastern
-centre lines that far off the columns.
+partitions follow the partitions' centres on the 202.5 um outline. On the
+204.336 um outline as placed since run 10, the centres stand 0.5 um and
+2.2 um off those columns.
 
 Results
 ~~~~~~~
 
-Sign-off's drop check ran on the run-08 final layout with M8, M9 and their
-vias rebuilt by ``flow/pdn_nabarlek_seq.tcl`` and with the sources of this
-map. The rebuilt straps and vias are the same, shape for shape, as the flow's
-power grid stage builds from the run-08 floorplan.
+Sign-off's drop check ran on run 14's layout with the sources of this map,
+at TT with the bench's sustained workload. The layout has been routed with
+this grid, and passed DRC and LVS with it, since run 10.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - first grid (run 08)
-     - this grid
+     - run 14
+     - budget
      - worst point
-   * - VDD
+   * - VDD, top
      - 3.29% (23.1 mV)
-     - 1.54% (10.8 mV)
-     - ``u_group3``
-   * - VSS
+     - 1.25% (8.77 mV)
+     - 1.9%
+     - ``u_phy``
+   * - VSS, top
      - 3.94% (27.6 mV)
-     - 1.46% (10.2 mV)
-     - ``u_group0``
-   * - AVDD
+     - 0.89% (6.21 mV)
+     - 1.9%
+     - ``clkdly_clkbuf_egress_0_1``, beside the egress SRAM
+   * - AVDD, top
      - 1.57% (11.0 mV)
      - 1.73% (12.1 mV)
+     - 1.9%
      - ``u_phy``
+   * - VDD, partition
+     -
+     - 0.42% (2.93 mV)
+     - 0.6%
+     - ``clkbuf_6_57__f_clk``, a clock buffer
+   * - VSS, partition
+     -
+     - 0.37% (2.62 mV)
+     - 0.6%
+     - the same buffer
 
-At the PHY, VSS reads 1.1 mV with the 85.7 mA that sign-off charges. In a
-resistive network fed from fixed sources, the voltage that one load causes at
-any node is at most what it causes at its own node. The PHY's other 85.7 mA
-of return therefore raises no VSS node by more than 1.1 mV, which leaves the
-worst VSS point at most 11.4 mV (1.63%) with the full return.
-
-The grid check passed on the same layout. The M7 straps north and south of
-the PHY now end at their last M8 crossing, up to 3.4 um from where the first
-grid ended them, so the top's routing must be rebuilt with this grid, and
-routing, DRC and LVS have not been run on it. Only the 1.6 um width has
-passed the deck here before, at 1.6 um spacing, not 1.1 um.
+The worst VDD and VSS points of the two levels add to 1.67% and 1.26%,
+within the 2.5% of the specification. At the PHY, sign-off charges 85.7 mA
+to VSS, half of the full return. In a resistive network fed from fixed
+sources, the voltage that one load causes at any node is at most what it
+causes at its own node, so the PHY's other 85.7 mA raises no VSS node by
+more than the PHY's own VSS drop. Only the 1.6 um strap width at 1.1 um
+spacing is new to the deck here, and both levels pass DRC with it.
 
 Verification
 ------------

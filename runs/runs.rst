@@ -196,3 +196,12 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations, DRC and LVS pass
      - 75.5% utilization, 57,150 cells, 2,763 hold cells
+   * - 15 hand-off per mode and corner (run 14 layouts)
+     - both, flat
+     - hand-off views, flat timing
+     - +14.8 (shift SS)
+     - 0
+     - +1.4 (shift FF)
+     - -
+     - -
+     - -
