@@ -95,6 +95,16 @@ and ``signoff``'s notes say that it times registers behind a gate whose ENA
 or SE is held at 1. The row ``shift_gated_registers`` in signoff/pending
 lists it as a fault of the command, and flat timing stands in.
 
+The fault was tried again with ``signoff`` 1.6d, by ``signoff run
+signoff/nabarlek_seq.toml --early`` on the top's placed database
+(4_place.odb, scan chains stitched) from a clean build at commit 99aee7e,
+into a folder of its own. Its shift run at SS again lists the 640
+``skid_word`` registers as the only unclocked rows of its register table
+(15,896 of 16,536 clocked), and its func run at SS clocks all 16,536. The
+copies of the sequential libraries that it reads have the clock gates'
+``when`` condition taken out, as flat timing's have, so that condition is
+not the cause.
+
 Flat timing finds the registers behind every gate whose enable is held at 0
 and test pin at 1, through any clock buffers below it, and reports their D
 and SI pins. A data pin that ends no timed path fails the run; with
