@@ -8,8 +8,8 @@ are in the Nabarlek-SEQ interface specification, and the budgets are derived
 in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
-Run 14, one ``make signoff`` from a clean checkout with an empty build
-folder, gives SIGNOFF PASS at both levels. One row stands in
+Release 1.1 (commit 99aee7e, run 16), built from a clean checkout with an
+empty build folder, gives SIGNOFF PASS at both levels. One row stands in
 signoff/pending, a fault of ``signoff`` in shift mode that flat timing
 stands in for. The README gives the status of every target.
 
@@ -116,8 +116,8 @@ those cells, which are the kit's.
 ``scripts/run_flat_timing.tcl`` times both levels flat from these views, the
 PHY's included, in both modes at SS and FF, each run with the top's SDC of
 its mode and corner, and sets each check beside the top's own sign-off
-report. On run 14's build (run 15) every check on the top's endpoints
-equals the top's own figure to within 0.1 ps. In shift it also times the 640 lane skid
+report. In release 1.1 (run 16) every check on the top's
+endpoints equals the top's own figure to within 0.1 ps. In shift it also times the 640 lane skid
 registers, which ``signoff`` leaves without a clock, and reports their D and
 SI pins apart. D is listed but not judged there, since the kit states a scan
 flop's D checks only while SE is 0.
@@ -140,7 +140,7 @@ The gap between the east and west copies of a pair is at most 12 um. All
 919 pins are on M5 along the spine-facing edge. The partition routes M1 to
 M6, and its supply pins are its M6 straps, which the top reaches through its
 M7 straps. The partition's outline is 204.336 x 118.8 um, at 51.50%
-utilization in run 14.
+utilization in run 16.
 
 Every port is registered inside the partition within a few microns of its
 pin, and every top signal that meets it is a flop on the spine, so the

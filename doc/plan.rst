@@ -600,7 +600,7 @@ Loads
      - power
      - current
      - area
-   * - each partition (its own run 14, five 256x128 SRAMs at 3 mW included)
+   * - each partition (its own run 16, five 256x128 SRAMs at 3 mW included)
      - 37.7 mW
      - 53.9 mA
      - 204.336 x 118.8 um
@@ -616,7 +616,7 @@ Loads
      -
      - 171.4 mA
      - 60 x 150 um
-   * - top cells (run 14)
+   * - top cells (run 16)
      - 15.1 mW
      - 21.6 mA
      - spine and west column
@@ -689,7 +689,7 @@ partitions follow the partitions' centres on the 202.5 um outline. On the
 Results
 ~~~~~~~
 
-Sign-off's drop check ran on run 14's layout with the sources of this map,
+Sign-off's drop check ran on run 16's layout (release 1.1) with the sources of this map,
 at TT with the bench's sustained workload. The layout has been routed with
 this grid, and passed DRC and LVS with it, since run 10.
 
@@ -698,7 +698,7 @@ this grid, and passed DRC and LVS with it, since run 10.
 
    * - rail
      - first grid (run 08)
-     - run 14
+     - run 16
      - budget
      - worst point
    * - VDD, top

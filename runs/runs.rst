@@ -205,3 +205,30 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - -
      - -
      - -
+   * - 16 partition (release 1.1)
+     - channel_group
+     - GDS from synthesis, SIGNOFF PASS (28 checks, lock judged; 29 in ``--release``)
+     - +111.6
+     - 0
+     - +6.76 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.50% utilization, 204.336 x 118.8 um
+   * - 16 top (release 1.1)
+     - nabarlek_seq
+     - GDS from synthesis, SIGNOFF PASS (29 checks, lock judged; 30 in ``--release``)
+     - +17.6 (SS); shift +14.8 (SS)
+     - 0
+     - +17.2 (SS), +4.7 (FF); shift +3.9 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 75.5% utilization, 57,150 cells, 2,763 hold cells
+   * - 16 flat (release 1.1)
+     - both, flat
+     - flat timing with the hand-off SDC of each mode and corner
+     - +14.8 (shift SS)
+     - 0
+     - +1.4 (shift FF)
+     - -
+     - -
+     - -
