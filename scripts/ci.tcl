@@ -171,7 +171,7 @@ if {$suite == "ci"} {
     step signoff_nabarlek_seq_eco1 [list signoff run signoff/nabarlek_seq_eco1.toml --record -j 8] $judged -after {handoff signoff_channel_group} -cores 8
 
     # Stand-in for the registers that signoff's equiv leaves undecided
-    # (signoff/pending, equiv:registers).
+    # (signoff/pending, nabarlek_seq_eco1:equiv:registers).
     step eco_cones [list python3 eco/check_cones.py build/nabarlek_seq/6_final.v build/nabarlek_seq_eco1/6_final.v build/signoff/nabarlek_seq_eco1/equiv/points.txt] {} -after signoff_nabarlek_seq_eco1
 
     # OWN CHECKS
