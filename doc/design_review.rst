@@ -232,40 +232,40 @@ models, Results).
      - serious
      - The new flops take the leaf of ``u_regs.data_valid_reg``, which is free-running, and the ECO script traces that leaf to the fabric clock mux and stops on any clock gate
      - the ECO script's trace; ECO sign-off bench on the ECO netlist (refused transfers with and without writes near them)
-     - passed (run 17): the leaf ``clknet_4_7__leaf_clk_fabric`` reaches the fabric clock mux through no clock gate, and gatesim passes all 18 runs on the ECO netlist, the refusals run among them
+     - passed (run 17, and again in run 18, the release 1.2 run): the leaf ``clknet_4_7__leaf_clk_fabric`` reaches the fabric clock mux through no clock gate, and gatesim passes all 18 runs on the ECO netlist, the refusals run among them
    * - E2
      - The two new flops are spliced into chain 8 between flops that may hang on other leaves, and the SI net is an existing net that repair may not touch, so a shift hold miss at FF cannot be mended
      - serious
      - The new flops follow ``u_regs.data_valid_reg`` in chain 8, take its leaf, and take their SI through a new buffer, so that hold repair (with scan_en free) can add delay on new nets
      - ECO sign-off shift hold at SS and FF; scan flush of all nine chains on the ECO layout
-     - passed (run 17): shift hold into the splice +58.2 ps at SS and +24.1 ps at FF, and the scan flush passes through all nine chains with chain 8 at 1,550 flops
+     - passed (run 17, and again in run 18, the release 1.2 run): shift hold into the splice +58.2 ps at SS and +24.1 ps at FF, and the scan flush passes through all nine chains with chain 8 at 1,550 flops
    * - E3
      - A fabric reset asserted in an ERROR cycle drops ``ahb_hreadyout`` at once while ``ahb_hresp`` stays high until the next edge, so the master sees a first ERROR cycle again, and the specification does not say how a transfer that meets a reset completes
      - serious
      - ``ahb_hresp`` is gated by the fabric reset. The interface specification states that a transfer whose data phase meets a fabric reset has no effect and completes with OKAY once ``ahb_hreadyout`` is high again
      - bench runs with a fabric reset in the first ERROR cycle and in mid-traffic; reset simulation (``ahb_hresp`` and ``ahb_hreadyout`` known after each reset)
-     - passed (run 17): the bench runs refusals and bus_resets and the reset simulation on the ECO netlist
+     - passed (run 17, and again in run 18, the release 1.2 run): the bench runs refusals and bus_resets and the reset simulation on the ECO netlist
    * - E4
      - ``ahb_hreadyout`` now changes every cycle and returns as ``ahb_hready`` in the same 2.5 ns cycle, while the specification's budgets give 1.0 ns on each side, so the loop through the interconnect is not bounded by any constraint
      - minor
      - No tighter constraint, since the budgets are the specification's. The ECO run reports the clock-to-output time of ``ahb_hreadyout`` at SS, and the integration notes give it so that the fabric can budget its return path
      - ECO sign-off output setup on ``ahb_hreadyout``; its clock-to-output figure in the run record
-     - measured (run 17): output setup +641.9 ps at SS, so the pin is valid 858 ps after the fabric registers' mean arrival and the interconnect has 142 ps left. The worst path runs from the fabric reset synchroniser through the register block and back, which is listed as open
+     - measured (run 17, and the same in run 18, the release 1.2 run): output setup +641.9 ps at SS, so the pin is valid 858 ps after the fabric registers' mean arrival and the interconnect has 142 ps left. The worst path runs from the fabric reset synchroniser through the register block and back, which is listed as open
    * - E5
      - Cone gates copied straight onto tapped existing nets, and output buffers fed over 165 um, leave slew, capacitance or setup misses on nets that the ECO holds from repair
      - serious
      - Each tapped net gains one new buffer at its pin nearest the register block, so that everything behind it is new. The cells that new nets load are free for repair, and repair_design buffers the long new nets
      - ECO sign-off slew, capacitance and fanout; the ECO script's list of edits
-     - passed (run 17): 18 leaf buffers, six long nets with 16 repeaters along the spine and the west column, electrical passes
+     - passed (run 17, and again in run 18, the release 1.2 run): 18 leaf buffers, six long nets with 16 repeaters along the spine and the west column, electrical passes
    * - E6
      - The frozen table excepts only the tie cell and fill, so the removed data_valid gates and the reset repeater fail the placement comparison of a correct ECO
      - minor
      - The exceptions name every start cell that the ECO script reports as removed, with the reason
      - ECO sign-off frozen
-     - passed (run 17): frozen passes with the four removed cells excepted
+     - passed (run 17, and again in run 18, the release 1.2 run): frozen passes with the four removed cells excepted
    * - E7
      - The clock leaf gains two sinks and is routed again, and tapped nets gain a load, so paths through no ECO cell can move by about 1 ps, which the 1 ps comparison with release 1.1 catches
      - minor
      - Every difference over 1 ps between release 1.1's and the ECO's worst figures is traced in the run record to its cause, with the edited leaf and the tapped nets named
      - before and after comparison of every worst setup and hold figure, both modes, SS, TT and FF
-     - measured (run 17): every figure within 1 ps but two clk_main port checks at FF (-1.4 ps), whose launch clocks run on trunk wires that the router moved (34 clock nets rerouted)
+     - measured (run 17, and the same in run 18, the release 1.2 run): every figure within 1 ps but two clk_main port checks at FF (-1.4 ps), whose launch clocks run on trunk wires that the router moved (34 clock nets rerouted)

@@ -8,10 +8,13 @@ are in the Nabarlek-SEQ interface specification, and the budgets are derived
 in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
-Release 1.1 (commit 99aee7e, run 16), built from a clean checkout with an
-empty build folder, gives SIGNOFF PASS at both levels. One row stands in
-signoff/pending, a fault of ``signoff`` in shift mode that flat timing
-stands in for. The README gives the status of every target.
+Release 1.2 (run 18) is release 1.1's partition with ECO 1 applied to
+release 1.1's routed top. The partition gives SIGNOFF PASS. The ECO's top
+is not signed off: ``signoff``'s equiv leaves 32 lane registers undecided
+(a fault of the command, with eco/check_cones.py standing in), and every
+other check passes. Two rows stand in signoff/pending, both faults of
+``signoff``. The README gives the status of every target. Release 1.1
+(commit 99aee7e, run 16) gives SIGNOFF PASS at both levels.
 
 Hand-off views
 --------------
@@ -296,7 +299,7 @@ ports. The partition's budgets have been held since the first abstract.
 
 With ECO 1, ``ahb_hreadyout`` and ``ahb_hresp`` change with every refused
 transfer, and the fabric returns ``ahb_hreadyout`` as ``ahb_hready`` in the
-same cycle. In run 17 ``ahb_hreadyout`` is valid 858 ps after the fabric
+same cycle. In runs 17 and 18 ``ahb_hreadyout`` is valid 858 ps after the fabric
 registers' mean clock arrival at SS, so the fabric's return path to
 ``ahb_hready`` must take no more than 142 ps to meet the 1,000 ps input
 budget. Release 1.1 drove ``ahb_hreadyout`` from the fabric reset alone and

@@ -241,3 +241,39 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations, DRC and LVS pass
      - 75.5% utilization, 128 cells added, 4 removed, 222 nets rerouted
+   * - 18 partition (release 1.2)
+     - channel_group
+     - run 16's layout, current by hash; SIGNOFF PASS (28 checks, lock judged; 29 in ``--release``)
+     - +111.6 (SS)
+     - 0
+     - +6.76 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.50% utilization, 204.336 x 118.8 um
+   * - 18 top (release 1.1's, rebuilt by hash)
+     - nabarlek_seq
+     - run 16's layout, current by hash; SIGNOFF PASS (29 checks, lock judged)
+     - +17.6 (SS); shift +14.8 (SS)
+     - 0
+     - +17.2 (SS), +4.7 (FF); shift +3.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 75.5% utilization, 57,150 cells, 2,763 hold cells
+   * - 18 top, ECO 1 (release 1.2)
+     - nabarlek_seq_eco1
+     - ECO on release 1.1's routed top to GDS; SIGNOFF OPEN (29 checks passed, lock judged; equiv undecided on 32 registers, a tool row); ``--release`` killed for want of memory, run again
+     - +17.4 (SS); shift +14.8 (SS)
+     - 0
+     - +17.2 (SS), +4.7 (FF); shift +4.2 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 75.5% utilization, 128 cells added, 4 removed, 222 nets rerouted
+   * - 18 flat (release 1.2)
+     - both, flat
+     - flat timing with the hand-off SDC of each mode and corner, ECO top
+     - +14.8 (shift SS)
+     - 0
+     - +1.8 (shift FF)
+     - -
+     - -
+     - -
