@@ -63,7 +63,7 @@ command                                                    start (UTC)  time    
 ``make handoff THREADS=8``                                 13:09:50     12.8 s    every view current
 ``signoff run nabarlek_seq_eco1.toml --release -j 6``      13:10:05     -         killed (out of memory)
 ``signoff run nabarlek_seq_eco1.toml --record -j 6``       13:10:25     5,661 s   SIGNOFF OPEN (equiv)
-``signoff run nabarlek_seq_eco1.toml --release -j 10``     14:56:33     -         not ended when recorded
+``signoff run nabarlek_seq_eco1.toml --release -j 10``     14:56:33     4,713 s   SIGNOFF FAIL (equiv)
 =========================================================  ===========  ========  ==========================
 
 The partition's ``--release`` run started once the suite's hand-off step
@@ -162,9 +162,11 @@ lock, frozen, bench, coverage, mutants, gatesim, slack, clocks,
 electrical, IR and LVS, and equiv gave ERROR on the same 32 registers,
 which ``--release`` does not let the pending row cover. DRC, routing,
 levels, goals and record were not reported. It was started again alone at
-14:56 (10 cores, build/signoff/nabarlek_seq_eco1_release2) and had not
-ended when this record was written. With equiv undecided, its verdict can
-only be SIGNOFF FAIL.
+14:56 (10 cores, build/signoff/nabarlek_seq_eco1_release2): SIGNOFF FAIL,
+30 checks passed, failed: equiv (the same 32 registers undecided, status
+error, which ``--release`` lets no pending row cover); not applicable:
+antenna, rebuilt, faults. The lock, frozen, goals and record items passed
+among the 30 (record: the figures within 2% of runs/signoff.csv).
 
 eco/check_cones.py, the stand-in, passed on this run's equiv points: the
 cones of all 32 undecided registers (5,134 gates) in the ECO netlist are
@@ -249,7 +251,8 @@ CI
 failed", exit 0, in 25 min 6 s, at ``nice 10`` beside the first 25 minutes
 of this run's suite, so the time is not the suite's alone; at 51ec0d9
 "13 passed, 0 failed", exit 0, in 32 min 5 s, beside the two ECO sign-off
-runs.
+runs; at ce44e70 "13 passed, 0 failed", exit 0, in 14 min 4 s, at ``nice
+10`` beside the ECO's second ``--release`` run (10 cores).
 
 What failed or went unchecked
 -----------------------------
@@ -265,7 +268,7 @@ What failed or went unchecked
   at FF without the kit's condition (-22.9 ps) is not judged.
 * The four mutant survivors of the ECO's configuration are run 17's; no test
   was added for them.
-* ``--release`` on nabarlek_seq_eco1 was killed for want of memory beside
-  the ``--record`` run, and its second run had not ended when this record
-  was written; no ``--release`` verdict is recorded for the ECO's top.
+* The first ``--release`` run on nabarlek_seq_eco1 was killed for want of
+  memory beside the ``--record`` run; the second, alone, gave SIGNOFF FAIL
+  on equiv alone.
 * Stage times were taken with other runs beside them.

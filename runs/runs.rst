@@ -261,7 +261,7 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 75.5% utilization, 57,150 cells, 2,763 hold cells
    * - 18 top, ECO 1 (release 1.2)
      - nabarlek_seq_eco1
-     - ECO on release 1.1's routed top to GDS; SIGNOFF OPEN (29 checks passed, lock judged; equiv undecided on 32 registers, a tool row); ``--release`` killed for want of memory, run again
+     - ECO on release 1.1's routed top to GDS; SIGNOFF OPEN (29 checks passed, lock judged; equiv undecided on 32 registers, a tool row); ``--release`` SIGNOFF FAIL (30 checks passed; equiv)
      - +17.4 (SS); shift +14.8 (SS)
      - 0
      - +17.2 (SS), +4.7 (FF); shift +4.2 (FF)
