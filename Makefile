@@ -109,4 +109,3 @@ clean-level:
 	rm -rf $(B)
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco1.mk

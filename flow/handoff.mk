@@ -8,6 +8,5 @@ handoff:
 ifneq ($(HANDOFF_UPDATE),0)
 	$(MAKE) views LEVEL=channel_group
 	$(MAKE) final LEVEL=nabarlek_seq PARTITION_UPDATE=0
-	$(MAKE) eco-final ECO1_UPDATE=0
 endif
 	$(MAKE) -f flow/handoff_views.mk OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)

@@ -5,8 +5,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 H := build/handoff
 GROUP_DIR := build/channel_group
-# Release 1.2's top is the ECO's database, on release 1.1's partition.
-TOP_DIR := build/nabarlek_seq_eco1
+TOP_DIR := build/nabarlek_seq
 CORNERS := ss tt ff
 MODES := func shift
 

@@ -135,11 +135,7 @@ set verdict {^SIGNOFF (PARTIAL|OPEN|PASS) }
 
 if {$suite == "ci"} {
     # FUNCTION
-    # Release 1.1's RTL and bench are frozen, so its design items run alone,
-    # and the bench, coverage and mutants run on ECO 1's patched copy.
-    step signoff_frozen_design [list signoff run signoff/nabarlek_seq.toml --only lock,design --out $out/top_design -j 2] $verdict -cores 2
-    step eco_src [list make eco-src]
-    step signoff_function [list signoff run signoff/nabarlek_seq_eco1.toml --only lock,design,bench,coverage,mutants --out $out/top_function -j 5] $verdict -after eco_src -cores 5
+    step signoff_function [list signoff run signoff/nabarlek_seq.toml --only lock,design,bench,coverage,mutants --out $out/top_function -j 5] $verdict -cores 5
     step signoff_partition_design [list signoff run signoff/channel_group.toml --only lock,design --out $out/partition_design -j 2] $verdict -cores 2
 
     # PARTITION THROUGH PLACEMENT
@@ -155,42 +151,34 @@ if {$suite == "ci"} {
     step vt_mix_nabarlek_seq [list tclsh scripts/check_vt_mix.tcl build/nabarlek_seq/1_synth.v] {} -after synth_nabarlek_seq
     step reset_sim [list tclsh scripts/reset_sim.tcl build/nabarlek_seq/1_synth.v build/channel_group/1_synth.v $out/reset_sim] {} -after {synth_nabarlek_seq place_channel_group}
 } else {
-    # BOTH LEVELS TO GDS, AND ECO 1 ON THE TOP
-    # Each build takes 8 threads. The signoff runs take 7 cores each, so that
-    # the partition's and the top's sign-off run beside the ECO.
+    # BOTH LEVELS TO GDS
+    # Each build takes 8 threads; the top waits for the partition's views.
     step build_channel_group [list make views LEVEL=channel_group THREADS=8] {} -cores 8
     step build_nabarlek_seq [list make final LEVEL=nabarlek_seq THREADS=8] {} -after build_channel_group -cores 8
-    step build_nabarlek_seq_eco1 [list make eco-final ECO1_UPDATE=0 THREADS=8] {} -after build_nabarlek_seq -cores 8
-    step handoff [list make handoff HANDOFF_UPDATE=0 THREADS=8] {} -after build_nabarlek_seq_eco1 -cores 8
+    step handoff [list make handoff HANDOFF_UPDATE=0 THREADS=8] {} -after build_nabarlek_seq -cores 8
 
     # SIGN-OFF
-    # signoff locks runs/signoff.csv while a --record run writes its rows.
+    # signoff locks runs/signoff.csv while a --record run writes its rows, and
+    # the partition's run sits beside the top's build.
     set judged {^SIGNOFF (OPEN|PASS)\M}
     step signoff_channel_group [list signoff run signoff/channel_group.toml --record -j 7] $judged -after build_channel_group -cores 7
-    step signoff_nabarlek_seq [list signoff run signoff/nabarlek_seq.toml --record -j 7] $judged -after {build_nabarlek_seq signoff_channel_group} -cores 7
-    step signoff_nabarlek_seq_eco1 [list signoff run signoff/nabarlek_seq_eco1.toml --record -j 8] $judged -after {handoff signoff_channel_group} -cores 8
-
-    # Stand-in for the registers that signoff's equiv leaves undecided
-    # (signoff/pending, nabarlek_seq_eco1:equiv:registers).
-    step eco_cones [list python3 eco/check_cones.py build/nabarlek_seq/6_final.v build/nabarlek_seq_eco1/6_final.v build/signoff/nabarlek_seq_eco1/equiv/points.txt] {} -after signoff_nabarlek_seq_eco1
+    step signoff_nabarlek_seq [list signoff run signoff/nabarlek_seq.toml --record -j 8] $judged -after {build_nabarlek_seq signoff_channel_group} -cores 8
 
     # OWN CHECKS
-    # The partition and the ECO's top are the layouts that release 1.2 hands
-    # off. Release 1.1's top is rebuilt and signed off above, unchanged.
-    set eco build/nabarlek_seq_eco1
     set group build_channel_group
-    step check_floorplan_channel_group [list env LEVEL=channel_group ODB=build/channel_group/6_final.odb FLOW_SETTINGS=flow/config/channel_group.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl] {} -after $group
-    step vt_mix_channel_group [list tclsh scripts/check_vt_mix.tcl build/channel_group/6_final.v] {} -after $group
+    set top build_nabarlek_seq
+    foreach level {channel_group nabarlek_seq} {
+        set after [expr {$level eq "channel_group" ? $group : $top}]
+        step check_floorplan_$level [list env LEVEL=$level ODB=build/$level/6_final.odb FLOW_SETTINGS=flow/config/$level.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl] {} -after $after
+        step vt_mix_$level [list tclsh scripts/check_vt_mix.tcl build/$level/6_final.v] {} -after $after
+    }
     step scan_flush_channel_group [list tclsh scripts/scan_flush.tcl channel_group build/channel_group/6_final.odb build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_channel_group] {} -after $group
-    set top build_nabarlek_seq_eco1
-    step check_floorplan_nabarlek_seq_eco1 [list env LEVEL=nabarlek_seq ODB=$eco/6_final.odb FLOW_SETTINGS=flow/config/nabarlek_seq.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl] {} -after $top
-    step vt_mix_nabarlek_seq_eco1 [list tclsh scripts/check_vt_mix.tcl $eco/6_final.v] {} -after $top
-    step scan_flush_nabarlek_seq_eco1 [list tclsh scripts/scan_flush.tcl nabarlek_seq $eco/6_final.odb $eco/reports/eco1_scan_chains.txt build/channel_group/6_final.v build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_nabarlek_seq_eco1] {} -after $top
-    step shift_exceptions [list env ODB=$eco/6_final.odb openroad -no_init -no_splash -exit scripts/check_shift_exceptions.tcl] {} -after $top
-    step reset_sim [list tclsh scripts/reset_sim.tcl $eco/6_final.v build/channel_group/6_final.v $out/reset_sim] {} -after $top
-    step flat_timing [list tclsh scripts/run_flat_timing.tcl $out/flat_timing -top_report build/signoff/nabarlek_seq_eco1/report.json] {} -after {handoff signoff_nabarlek_seq_eco1} -cores 4
+    step scan_flush_nabarlek_seq [list tclsh scripts/scan_flush.tcl nabarlek_seq build/nabarlek_seq/6_final.odb build/nabarlek_seq/reports/5_cts_scan_chains.txt build/channel_group/6_final.v build/channel_group/reports/4_place_scan_chains.txt $out/scan_flush_nabarlek_seq] {} -after $top
+    step shift_exceptions [list env ODB=build/nabarlek_seq/6_final.odb openroad -no_init -no_splash -exit scripts/check_shift_exceptions.tcl] {} -after $top
+    step reset_sim [list tclsh scripts/reset_sim.tcl build/nabarlek_seq/6_final.v build/channel_group/6_final.v $out/reset_sim] {} -after $top
+    step flat_timing [list tclsh scripts/run_flat_timing.tcl $out/flat_timing -top_report build/signoff/nabarlek_seq/report.json] {} -after {handoff signoff_nabarlek_seq} -cores 4
     foreach corner {ss ff} {
-        step clock_balance_$corner [list env ODB=$eco/6_final.odb SPEF=$eco/6_final.spef CORNER=$corner openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_balance.tcl] {} -after $top -cores 4
+        step clock_balance_$corner [list env ODB=build/nabarlek_seq/6_final.odb SPEF=build/nabarlek_seq/6_final.spef CORNER=$corner openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_balance.tcl] {} -after $top -cores 4
     }
 }
 
