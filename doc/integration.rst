@@ -227,7 +227,17 @@ Resets
 ``rst_n`` (main) and ``fabric_rst_n`` (fabric) are asserted asynchronously
 and released through a ``reset_sync`` in each domain, so each release needs
 its clock running. Either may be asserted at any time, alone or together,
-and the interface specification says what each does.
+and the interface specification says what each does. A ``fabric_rst_n``
+pulse must last at least one ``fabric_clk`` period with the clock running
+(interface specification, Resets).
+
+``eng_ready`` and ``snap_ready`` fall as soon as ``rst_n`` is asserted, with
+no clock edge (interface specification, Resets). An engine or the book
+builder that stays out of reset while ``rst_n`` asserts must therefore either get ``rst_n`` asserted synchronously
+to ``clk_main_out`` or treat its ready as asynchronous in that cycle.
+``ahb_hreadyout`` and ``ahb_hresp`` likewise change at once with
+``fabric_rst_n``, which the fabric's bus reset or an assertion synchronous to
+``fabric_clk`` covers.
 
 At power-up we recommend this order:
 

@@ -144,8 +144,10 @@ ticks apart.
 ``eng_ready`` and ``snap_ready`` are low while any of these hold: the main
 domain is in reset, the main domain has not yet loaded the configuration after
 its reset (see Resets), ``CTRL.ENABLE`` is 0, ``test_mode`` is high or has been
-high since the last main reset, or the lane's input register is full. With the
-datapath free, a lane accepts one word per cycle.
+high since the last main reset, or the lane's input register is full. A lane
+accepts a word in every cycle except while one of its events waits at ingress
+(no credit, a pause or an apply, see Ingress processing) and for a few cycles
+at the start and at the switch of every apply.
 
 Ingress processing
 ~~~~~~~~~~~~~~~~~~
@@ -200,10 +202,12 @@ queued. From the unmask on, the partition updates ``r``'s seen bit and
 watermark from every word, so the shard holds releases again as soon as the
 unmask takes effect.
 
-The deltas leaving a partition are therefore exactly the merge of the four
-shards' accepted events routed there, ordered by (timestamp, shard) and by
-arrival within one shard. That order does not depend on timing and is what
-the reference model computes.
+While no shard is masked, the deltas leaving a partition are therefore
+exactly the merge of the four shards' accepted events routed there, ordered by
+(timestamp, shard) and by arrival within one shard. That order then does not
+depend on timing and is what the reference model computes. A masked shard's
+leftover leaves as soon as it is the smallest head present, so its order
+against a word of another shard still on its way there depends on timing.
 
 Snapshot records leave in the order in which they arrived. The partition
 interleaves them with deltas in frames of 16 records: in slot ``i`` (0 to 15)
@@ -246,8 +250,9 @@ partition and one shard.
 An event released on arrival (every other shard's watermark already past it)
 reaches the PHY at most 18 cycles after the edge at which its lane accepted
 it, with no other traffic. The planned count is 13. A word whose correctable
-error lies in its timestamp or instrument takes one cycle more, because it is
-checked and routed again after the correction.
+error lies in its timestamp or instrument takes one cycle more and costs its
+lane one cycle of acceptance, because it is checked and routed again after the
+correction.
 
 Partition ports
 ---------------
@@ -325,7 +330,8 @@ The registers are on ``clk_fabric``. Every access is a 32-bit word access:
 ``ahb_hsize`` other than 2 is treated as 2 and ``ahb_haddr[1:0]`` is ignored.
 A read of any register in the table below, and a write to a register marked
 RW, completes with no wait state and an OKAY response. A read in the address
-phase right after a write to the same register returns the new value.
+phase right after a write to the same register returns the new value. Bits
+outside a register's fields read 0 and are ignored on write.
 
 A transfer (NONSEQ or SEQ, with ``ahb_hsel`` and ``ahb_hready`` high) to a word
 that the table does not define, or a write to an RO register, is refused with
@@ -341,7 +347,8 @@ count (2) are undefined.
      - response
      - first data-phase cycle (``ahb_hreadyout``, ``ahb_hresp``)
      - second data-phase cycle
-   * - IDLE or BUSY
+   * - IDLE or BUSY, or no transfer to this slave (``ahb_hsel`` or
+       ``ahb_hready`` low)
      - OKAY
      - 1, 0
      - none
@@ -403,7 +410,8 @@ RO register is ignored.
      - 0x010
      - RW
      - 4
-     - bits 4:0, snapshot slots per 16; a value above 16 is stored as 16
+     - bits 4:0, snapshot slots per 16; a value above 16 in bits 4:0 is stored
+       as 16, so a write of 0x20 stores 0
    * - PART_BASE[p]
      - 0x020 + 4p
      - RW
@@ -451,22 +459,26 @@ RO register is ignored.
      - messages transferred to the PHY, low 32 bits
 
 The counters live in the main domain, wrap at 2^32 and clear at a main reset.
-After a fabric reset they read 0 until the first refresh, about 16 fabric
-cycles later.
 The register block refreshes its copy of them continuously over the
-configuration crossing, so a read returns a value at most 64 fabric cycles
-old. ``STATUS.MAIN_READY`` is 1 while the main domain is out of reset and has
-loaded the configuration.
+configuration crossing, so the value that a read returns in its data phase is
+at most 64 fabric cycles old. After a fabric reset they read 0 until the first
+refresh, which a read sees when its address phase starts 8 or more fabric
+cycles after ``ahb_hreadyout`` rises. ``STATUS.MAIN_READY`` is 1 while the
+main domain is out of reset and has loaded the configuration, and a fabric
+reset does not change it.
 
 ENABLE, SHARD_MASK and SNAP_SHARE act in the main domain within 64 fabric
-cycles of the write. The bases act only through an apply.
+cycles of the write. A write of any one of CTRL, SHARD_MASK or SNAP_SHARE
+sends the current values of all three together. The bases act only through an
+apply.
 
 Apply
 ~~~~~
 
 Writing 1 to ``CTRL.APPLY`` captures every ``PART_BASE`` and ``CHAN_BASE``
 and sets ``STATUS.APPLY_PENDING``. A write of APPLY while it is pending is
-ignored. Base registers stay writable while an apply is pending; the captured
+ignored, but the ENABLE bit of that CTRL write still takes effect. Base
+registers stay writable while an apply is pending; the captured
 values are not affected, and the new ones take effect with the next apply.
 
 In the main domain the apply runs in three steps.
@@ -489,8 +501,10 @@ In the main domain the apply runs in three steps.
 
 Every event routed under the old bases is therefore published before any event
 routed under the new ones, on every channel. An apply that reaches the main
-domain while an earlier one is still draining (possible only after a fabric
-reset) replaces the earlier one's bases, and both complete at one switch.
+domain while an earlier one is still under way (possible only after a fabric
+reset, see Resets) replaces the earlier one's bases if that one is still
+draining, and both complete at one switch. Otherwise it runs after the earlier
+one.
 ``STATUS.APPLY_PENDING`` reads 1 from the address phase right after the APPLY
 write. The apply completes once every
 unmasked shard has sent a word later than ``T_latch``. A shard that sends
@@ -508,29 +522,51 @@ inside the design are lost. ``tx_valid``, ``eng_ready`` and ``snap_ready`` are
 low during the reset. The AHB registers keep their values. When the reset
 ends, the main domain loads the current value of every register, the bases
 included, as if applied; ``STATUS.APPLY_PENDING`` then clears if it was set.
+If the fabric domain is still in reset when the main reset ends, the load, and
+with it the lanes, waits until the fabric reset has ended.
 ``eng_ready`` and ``snap_ready`` stay low until that load is complete, and a
 word offered in the first cycle with ready high is accepted and routed by the
 loaded bases. An APPLY written before the reset and not yet sent is dropped,
-since the reload carries the current bases anyway. These outputs and
-``tx_valid`` come from flops, so they can still hold their old value at the
-first edge after a reset is asserted, and are low from the edge after it.
+since the reload carries the current bases anyway. ``eng_ready`` and
+``snap_ready`` fall as soon as ``rst_n`` is asserted, with no clock edge, so no
+word is taken once a main reset has begun. ``tx_valid`` comes from a flop, so
+it can still hold its old value at the first edge after ``rst_n`` is asserted,
+and is low from the edge after it.
 
 A fabric reset (``fabric_rst_n``) alone returns every register to its reset
 value and clears ``STATUS.APPLY_PENDING``, but sends nothing to the main
-domain, which keeps running on the configuration that it holds. If the main
-domain is still completing an apply that it took before the fabric reset,
-``STATUS.APPLY_PENDING`` reads 1 again from the first counter refresh after the
-reset (about 16 fabric cycles) until that apply completes, so software can see
-that one is under way.
-``ahb_hreadyout`` is low while the fabric domain is in reset, and the first
-transfer whose address phase sees it high is served normally. A fabric reset
+domain, which keeps running on the configuration that it holds.
+``fabric_rst_n`` must be held low for at least one ``fabric_clk`` period with
+the clock running. A shorter pulse can let the counter copy be taken while the
+main domain changes it, so one counter or STATUS read can return a torn value.
+
+Because a write of CTRL, SHARD_MASK or SNAP_SHARE sends all three (see
+Registers), software restores SHARD_MASK and CTRL after a fabric reset before
+it writes SNAP_SHARE. Otherwise a SNAP_SHARE write unmasks shards that the
+main domain had masked.
+
+If the main domain is still completing an apply that it took before the fabric
+reset, ``STATUS.APPLY_PENDING`` reads 0 until the first counter refresh after
+the reset (see Registers), and 1 from then until that apply completes. An
+APPLY written before that refresh is taken, and replaces the bases of the
+apply still draining or runs after it (see Apply). From the refresh on, an
+APPLY is ignored while the earlier apply is pending, so software lets the
+first refresh pass before it reads APPLY_PENDING and writes APPLY.
+
+``ahb_hreadyout`` falls and ``ahb_hresp`` goes to 0 as soon as
+``fabric_rst_n`` is asserted, with no clock edge, and both stay there while
+the fabric domain is in reset. The first transfer whose address phase sees
+``ahb_hreadyout`` high is served normally. A fabric reset
 during an ERROR response ends the response. A transfer whose data phase meets
 a fabric reset has no effect (a read returns 0) and completes with OKAY once
 ``ahb_hreadyout`` is high again, and the first transfer after the reset is
-answered by the rules of the register map. ``ahb_hresp`` is 0 while the fabric
-domain is in reset. A main reset alone changes no response. An apply that a
-fabric reset cuts off either completes in the main domain or never starts; in
-both cases the main domain holds one consistent set of bases.
+answered by the rules of the register map. A main reset alone changes no
+response. An apply that a fabric reset cuts off either completes in the main
+domain or never starts; in both cases the main domain holds one consistent set
+of bases. Likewise, a fabric reset that meets the main domain's load after a
+main reset gives the main domain either every register value from before the
+fabric reset or every value after it, never a mix. The power-up order
+(integration notes, Resets) avoids that case.
 
 Test mode
 ---------
