@@ -18,8 +18,8 @@ its liveness properties.
 ===================  ==========  ===========  =========  ==========  ======
 model                states      rules fired  1 thread   2 threads   result
 ===================  ==========  ===========  =========  ==========  ======
-ordering_messages    2,492,432   12,077,598   65 s       31 s        pass
-ordering_pipeline    8,050       90,398       1 s        1 s         pass
+ordering_messages    2,492,432   12,077,598   86 s       46 s        pass
+ordering_pipeline    5,428       61,896       1 s        1 s         pass
 ===================  ==========  ===========  =========  ==========  ======
 
 Every finding below was a counterexample when it was found. To make sure that
@@ -97,16 +97,27 @@ these steps in order:
 #. While the SRAM and its read are empty, the buffer feeds the prefetch
    directly, and an arriving word goes straight to the prefetch when the
    buffer is empty too.
-#. ``lane_pause`` is raised while the SRAM or its read holds a word and is
-   held until the buffer is empty as well. ``PAUSE_SLACK`` (4 in the model)
-   more words may arrive after it rises.
+#. ``lane_pause`` is raised when the queue will hold ``PAUSE_HIGH`` words or
+   more after the cycle, counting the buffer, SRAM, read and prefetch. Once
+   raised, it is held until the queue holds ``PAUSE_LOW`` words or fewer and
+   at most two of them wait in the SRAM and write buffer. ``PAUSE_SLACK``
+   (4 in the model) more words may arrive after it rises.
 #. The watermark of each shard is written in the cycle in which the queue
    takes the word.
+
+The RTL raises the pause at 7 words and drops it at 6, with a prefetch of 8.
+The model uses ``PAUSE_HIGH`` = 5 and ``PAUSE_LOW`` = 4, the lowest pair one
+apart at which the SRAM term ever holds the pause. At 4 and 3 the term could
+act only with the prefetch and read empty and three words behind them, which
+the model never reaches because it reads the SRAM as soon as the prefetch has
+room. Note that the model's pause therefore rises only once two words wait
+behind the prefetch, while the RTL's rises with a prefetch entry still free.
 
 The checks are no overflow of any buffer, pops in arrival order, release order
 between the two shards, credits equal to the free capacity, and two liveness
 properties: every queued event can still be released, and a spilled queue can
-return to bypass.
+return to bypass. A cover property fails the run unless some state has the
+pause held by the SRAM term alone.
 
 The pipeline model leaves out the snapshot queue, ECC correction on the read
 path (a discarded word returns its credit like a pop), the seen bits (both
@@ -339,8 +350,10 @@ pause, credits of 9, 10 or 11 lose a word. With 9, a lane that sends in every
 cycle while the merge pops in every cycle from cycle 8 fills the SRAM. The
 forced writes take every read, the prefetch runs dry, and in cycle 14 a forced
 write finds the SRAM full. Credits of 8 (buffer and SRAM) pass with or without
-the pause. Larger credits pass only because ``lane_pause`` stops the lane
-within ``PAUSE_SLACK`` words, so we do not rely on it for loss.
+the pause. Credits of 9, 10 and 11 pass with the pause only because
+``lane_pause`` stops the lane within ``PAUSE_SLACK`` words of ``PAUSE_HIGH``,
+so the queue never holds more than 9 words. We do not rely on the pause for
+loss.
 
 Rule: ``QUEUE_CREDITS`` must not exceed the write buffer and SRAM entries of a
 queue. The prefetch, with its read in flight, is the margin. The package value
@@ -363,8 +376,9 @@ models, and the RTL must match them or be checked again.
   variant was not checked.
 * The write buffer feeds the prefetch directly while the SRAM and its read are
   empty, without using the SRAM port.
-* ``lane_pause`` rises in the cycle after the SRAM or its read first holds a
-  word, and falls once the SRAM, the read and the write buffer are empty.
+* ``lane_pause`` follows the occupancy of the whole queue with hysteresis
+  (step 6 of the pipeline model). It rises in the cycle after the occupancy
+  first reaches ``PAUSE_HIGH``.
 * The held event's watermark beat repeats in every cycle until the event
   leaves.
 
