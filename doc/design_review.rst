@@ -134,7 +134,7 @@ models, Results).
    * - S4
      - A spilled event queue settles at half rate and never recovers
      - serious
-     - A spilled queue pauses its lane until it has drained to bypass
+     - Each queue pauses its lane by its occupancy (raised at seven words, dropped at six with at most two in the SRAM and write flop), so a saturated lane stops before its queue spills
      - pipeline model; bench run skew
      - passed in the pipeline model and in the bench run skew (run 16, bench)
    * - S5

@@ -303,10 +303,11 @@ for each ``lane_credit`` pulse. The partition returns a credit when the entry
 leaves the queue. A lane never sends an event without a credit, so no queue
 overflows.
 
-A queue that has spilled into its SRAM raises ``lane_pause`` until it has
-drained back to its bypass. The lane treats a pause as a missing credit. At
-most ``PAUSE_SLACK`` more events reach the partition's pins after the first
-cycle in which ``lane_pause`` is high there, and the queue absorbs them.
+A queue raises ``lane_pause`` when it holds seven words and lowers it once it
+holds at most six, with at most two of them in its SRAM and write flop. The
+lane treats a pause as a missing credit. At most ``PAUSE_SLACK`` more events
+reach the partition's pins after the first cycle in which ``lane_pause`` is
+high there, and the queue absorbs them.
 
 The partition sends a record only while it holds a return credit. It holds
 ``RETURN_ENTRIES`` (8) after reset, spends one per record and gets one back

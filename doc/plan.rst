@@ -104,7 +104,7 @@ Partition
   watermarks from every valid word (hit or not), and steers hit events to
   their queue.
 * ``event_queue`` (five, four shards and the snapshot staging queue) is one
-  ``sram_256x128`` with a write flop, a four-entry head prefetch, a bypass when
+  ``sram_256x128`` with a write flop, an eight-entry head prefetch, a bypass when
   empty and SEC-DED correction on the SRAM read path.
 * ``merge_unit`` picks the smallest (timestamp, shard) head and releases it by
   the rule in the interface specification. The minimum, the check and the pop
@@ -125,14 +125,36 @@ back when the entry leaves the queue.
 The SRAM is single-ported. A read has priority over a write, except when the
 write buffer would otherwise overflow. The write buffer is one flop, and each
 lane holds ``QUEUE_CREDITS`` = 257 credits per queue (the 256 SRAM entries and
-the write flop). The four prefetch entries are left out, because forced
+the write flop). The eight prefetch entries are left out, because forced
 writes can starve the reads until the prefetch is empty, and then only the
 SRAM and the write flop hold words.
 
 A queue that has spilled into its SRAM needs a write and a read for every word
-that passes, which caps it at half rate. A spilled queue therefore raises
-``lane_pause``, its lane stops as if it had no credit, and the queue drains at
-one read per cycle back to its bypass.
+that passes, which caps it at half rate, and every word that arrives while it
+is spilled forces a write that takes a read's cycle. A lane that offers a word
+in every cycle must therefore be stopped before its queue spills and started
+again before its head runs out. Each queue counts the words that it holds in
+every stage and drives ``lane_pause`` from that count with hysteresis:
+
+* ``lane_pause`` rises when the count reaches ``PAUSE_HIGH`` = 7.
+* It falls when the count is at most ``PAUSE_LOW`` = 6 and at most two words
+  wait in the SRAM and the write flop. Those two are read before the lane's
+  next word arrives in the western pair, so that word finds the queue in
+  bypass and forces no write.
+* The eastern lane brings its next word five cycles after the pause falls at
+  the pin, and the head is popped in each of those cycles and the one in which
+  the word arrives, so six words must be left. That sets ``PAUSE_LOW``.
+* After the count reaches seven, up to five more words arrive in the eastern
+  pair, one in each cycle in which the head is popped too. With ``tx_ready``
+  low one cycle in 17, a queue that is popped in every ready cycle therefore
+  holds at most eight words. The prefetch holds eight, and the SRAM takes
+  words only when the output stalls.
+
+With this rule the head holds a word in every cycle in which the merge or the
+mix can take one while the lane keeps offering, in both pairs. The testbench
+checks it with one shard offering an event in every cycle to one partition of
+each pair, and with a delta shard and the snapshot lane both saturated at
+every snapshot share from 0 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +175,9 @@ one read per cycle back to its bypass.
    * - pause round trip, west / east
      - 2 / 4
      - pause pin back to the last event that can still arrive, within PAUSE_SLACK = 8
+   * - lane restart, west / east
+     - 3 / 5
+     - pause pin low to the lane's next event at the queue
 
 Latency
 -------
