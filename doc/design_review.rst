@@ -45,8 +45,8 @@ models, Results).
      - Four-entry return buffers are shorter than the 6-cycle credit loop, so one hot partition publishes well under 200 Gb/s
      - serious
      - 8 entries, with the loop stated in cycles in the design plan
-     - bench run skew (a message in every ready cycle)
-     - passed in the bench run skew at 200.001 Gb/s (run 16, bench)
+     - bench run hot (one shard offering an event in every cycle to one partition of each pair, a message in every ready cycle over 180 frames once settled)
+     - passed in the bench run hot at 200.001 Gb/s (run 19, bench)
    * - R4
      - Equal timestamps in one shard were dropped, and a release at or past T could send (T, 2) ahead of a later (T, 0)
      - serious
@@ -135,8 +135,8 @@ models, Results).
      - A spilled event queue settles at half rate and never recovers
      - serious
      - Each queue pauses its lane by its occupancy (raised at seven words, dropped at six with at most two in the SRAM and write flop), so a saturated lane stops before its queue spills
-     - pipeline model; bench run skew
-     - passed in the pipeline model and in the bench run skew (run 16, bench)
+     - pipeline model; bench runs hot (sustained, 200.001 Gb/s) and shares (both kinds saturated at every share), and the skew run's spill cases
+     - passed in the pipeline model and in the bench runs hot, shares and skew (run 19, bench)
    * - S5
      - Events accepted right after a main reset use the reset bases
      - serious

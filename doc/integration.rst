@@ -8,23 +8,18 @@ are in the Nabarlek-SEQ interface specification, and the budgets are derived
 in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
-Release 1.2 (run 18) is release 1.1's partition with ECO 1 applied to
-release 1.1's routed top. The partition gives SIGNOFF PASS. The ECO's top
-is not signed off: ``signoff``'s equiv leaves 32 lane registers undecided
-(a fault of the command, with eco/check_cones.py standing in), and every
-other check passes. Two rows stand in signoff/pending, both faults of
-``signoff``. The README gives the status of every target. Release 1.1
-(commit 99aee7e, run 16) gives SIGNOFF PASS at both levels.
+The design now holds three repairs and the AHB-Lite ERROR response in its
+RTL, and both levels are laid out again from it (run 19). Until that run's
+top is signed off, the last signed-off hand-off is release 1.1 (commit
+99aee7e, run 16), and release 1.2 (commit 51ec0d9, run 18) added the ERROR
+response to it as an ECO. The README gives the status of every target.
 
 Hand-off views
 --------------
 
-``make handoff`` brings both levels and ECO 1 up to date through their own
-targets, which rebuild nothing that is current, and then writes every view
-into build/handoff/. With ``HANDOFF_UPDATE=0`` they are taken as they stand.
-The partition's views come from release 1.1's partition, which ECO 1 leaves
-as it is. The top's come from the ECO's database (build/nabarlek_seq_eco1),
-which is release 1.1's routed top with ECO 1 applied.
+``make handoff`` brings both levels up to date through their own targets,
+which rebuild nothing that is current, and then writes every view into
+build/handoff/. With ``HANDOFF_UPDATE=0`` they are taken as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +44,14 @@ which is release 1.1's routed top with ECO 1 applied.
      - views/serdes_phy, written from the SerDes team's figures
    * - nabarlek_seq
      - ``nabarlek_seq.v``, ``nabarlek_seq_{ss,tt,ff}.spef``
-     - the final netlist and extraction of the ECO's top
+     - the top's final netlist and extraction
    * - nabarlek_seq
      - ``nabarlek_seq_{func,shift}_{ss,tt,ff}.sdc``
-     - the top's SDC of each mode, read on the ECO's final layout one mode
+     - the top's SDC of each mode, read on the final layout one mode
        and one corner a session
    * - nabarlek_seq
      - ``nabarlek_seq.gds``, ``nabarlek_seq_flat.gds``
-     - the ECO's top GDS, and the same with the partition's GDS merged in
+     - the top's GDS, and the same with the partition's GDS merged in
 
 Each SDC is read in an OpenROAD session on the final layout with its
 parasitics and written back by ``write_sdc``. The port budgets that the
@@ -307,13 +302,12 @@ PHY                 ``tx_ready``                    tx_clk                 780 p
 The minimum delay outside is 0 on every port, so each side holds its own
 ports. The partition's budgets have been held since the first abstract.
 
-With ECO 1, ``ahb_hreadyout`` and ``ahb_hresp`` change with every refused
-transfer, and the fabric returns ``ahb_hreadyout`` as ``ahb_hready`` in the
-same cycle. In runs 17 and 18 ``ahb_hreadyout`` is valid 858 ps after the fabric
-registers' mean clock arrival at SS, so the fabric's return path to
-``ahb_hready`` must take no more than 142 ps to meet the 1,000 ps input
-budget. Release 1.1 drove ``ahb_hreadyout`` from the fabric reset alone and
-tied ``ahb_hresp`` low, and the fabric needs no other change for ECO 1.
+``ahb_hreadyout`` and ``ahb_hresp`` change with every refused transfer, and
+the fabric returns ``ahb_hreadyout`` as ``ahb_hready`` in the same cycle. In
+release 1.2 (runs 17 and 18) ``ahb_hreadyout`` was valid 858 ps after the
+fabric registers' mean clock arrival at SS, so the fabric's return path to
+``ahb_hready`` had to take no more than 142 ps to meet the 1,000 ps input
+budget. The top laid out in run 19 has not yet been timed for this.
 
 What the hand-off does not cover
 --------------------------------

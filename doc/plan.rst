@@ -550,13 +550,13 @@ spine, less the core margins), and the width from the routed utilization
 below. The partition routes M1 to M6 and the
 top routes to M7.
 
-RTL freeze
-~~~~~~~~~~
+RTL and sizes
+~~~~~~~~~~~~~
 
-The RTL is frozen as of commit 3d4575d, the last that changed rtl/. The
-first full pass through both levels called for no RTL change. A later change
-needs a reason from a report, a review or a failing test, and is recorded in
-the run records.
+The RTL was frozen for the first full pass and the three releases that
+followed it. It has changed since only for a failing test or a report, and
+each change is recorded in the run records. The figures below are those of
+the current RTL (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -564,15 +564,15 @@ the run records.
    * - level
      - cells (synthesis)
      - cell area, synthesis
-     - cell area, final layout
+     - cells, taps and SRAM, final layout
    * - channel_group
-     - 28,539
-     - 3,867 um2
-     - 4,685 um2 (run 06), with 7,022 um2 of SRAM
+     - 42,449
+     - 5,700 um2
+     - 13,897 um2, 60.69% of the core (run 19)
    * - nabarlek_seq
-     - 50,683
-     - 8,102 um2
-     - 10,813 um2 (run 08)
+     - 50,434
+     - 8,090 um2
+     - not laid out yet at this RTL
 
 Utilization counts cells, taps and SRAMs over the core, as
 ``scripts/check_floorplan.tcl`` does, and leaves fill out. The partition's
@@ -581,8 +581,10 @@ SRAM, 53.00% of its 194.4 x 114.48 um core, which put the 52% outline at
 202.5 x 118.8 um. Placed and routed on that outline (run 10), the tree and
 repair grew the cells again and the routed utilization came to 52.06%. The
 outline was then widened to 204.336 x 118.8 um (200.016 um of core, 3,704
-sites), still inside the die-area goal, and the routed partition holds
-51.64% of its core (run 10).
+sites), still inside the die-area goal, and the routed partition held
+51.64% of its core (run 10). The event queues' eight-entry prefetches add
+2,580 flops and their selects to each partition, and on the same outline the
+routed partition holds 60.69% of its core (run 19).
 
 Power
 -----
