@@ -39,6 +39,15 @@ model = ["views/fakeram7_64x256/fakeram7_64x256.v"]
 name = "serdes_phy"
 model = ["tb/serdes_phy_tb_pkg.sv", "views/serdes_phy/serdes_phy.sv"]
 
+# PARTITION BENCH
+# The top's bench sees the partition through its egress queue, which hides a
+# single missed record slot, so the partition is also driven at its own ports.
+[[extra_bench]]
+top = "channel_group_tb"
+files = ["tests/channel_group_tb.sv"]
+plusargs = ["+test=hot +pair=west", "+test=hot +pair=east", "+test=shares +pair=west", "+test=shares +pair=east",
+            "+test=stalls +pair=west", "+test=stalls +pair=east", "+test=order +pair=west", "+test=order +pair=east"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
