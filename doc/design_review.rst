@@ -45,7 +45,7 @@ models, Results).
      - Four-entry return buffers are shorter than the 6-cycle credit loop, so one hot partition publishes well under 200 Gb/s
      - serious
      - 8 entries, with the loop stated in cycles in the design plan
-     - bench run hot (one shard offering an event in every cycle to one partition of each pair, a message in every ready cycle over 180 frames once settled)
+     - bench run hot (each shard in turn offering an event in every cycle to one partition, in both pairs, a message in every ready cycle over 180 frames once settled)
      - passed in the bench run hot at 200.001 Gb/s (run 19, bench)
    * - R4
      - Equal timestamps in one shard were dropped, and a release at or past T could send (T, 2) ahead of a later (T, 0)

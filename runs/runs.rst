@@ -277,3 +277,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - -
      - -
      - -
+   * - 19 partition (three repairs)
+     - channel_group
+     - to GDS and views; SIGNOFF OPEN (27 checks passed, lock judged; mutants 25 of 30, listed)
+     - +27.0 (SS)
+     - 0
+     - +5.32 (FF)
+     - 0
+     - DRC and LVS pass
+     - 60.69% utilization, 42,449 cells at synthesis
+   * - 19 top (three repairs)
+     - nabarlek_seq
+     - routed; ECO stage running when the record was written; not signed off
+     - +23.0 (SS, flow's read)
+     - 0
+     - +1.1 (FF, flow's read)
+     - 0
+     - 0 router violations
+     - 50,434 cells at synthesis
