@@ -152,9 +152,13 @@ every stage and drives ``lane_pause`` from that count with hysteresis:
 
 With this rule the head holds a word in every cycle in which the merge or the
 mix can take one while the lane keeps offering, in both pairs. The testbench
-checks it with one shard offering an event in every cycle to one partition of
-each pair, and with a delta shard and the snapshot lane both saturated at
-every snapshot share from 0 to 16.
+checks it with each shard in turn offering an event in every cycle to one
+partition, in both pairs, and with a delta shard and the snapshot lane both
+saturated at every snapshot share from 0 to 16. The partition's own bench
+checks a record in every cycle at its ports with the same lane timing. That
+timing is what the thresholds rest on: a lane that saw the pause later, even
+within ``PAUSE_SLACK``, would leave gaps at the head, though no word would be
+lost.
 
 .. list-table::
    :header-rows: 1
