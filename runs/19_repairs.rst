@@ -250,7 +250,7 @@ Detailed routing ended with no violations after seven passes (25,131,
 and +25.2 ps of hold at SS, +66.4 and +1.1 ps at FF (run 16: +10.6 / +17.0
 and +109.1 / +2.5), so the PHY pins' misses closed in routing.
 
-The top's ECO stage started at 08:37 and was still running when this
+The top's ECO stage started at 08:19 and was still running when this
 record was written, so the top's ECO, mend, fill and GDS, its sign-off,
 the hand-off views, flat timing and the top's own checks have not run at
 this RTL. Each finished stage's database is in the build folder, and
