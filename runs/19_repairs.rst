@@ -114,6 +114,10 @@ coverage 99.73% of lines and 99.66% of branches, mutants 28 of 30 and 18 of
 20 in control logic. The four survivors are the ones listed before this
 run (run record 17).
 
+CI (.ci/run in a clean clone with an empty HOME) ran again at bedaa00, the
+commit of this record, beside the top's ECO stage: 10 passed, 0 failed,
+one listed miss (the partition's floorplan check), exit 0.
+
 Pipeline model
 --------------
 
