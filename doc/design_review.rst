@@ -134,7 +134,7 @@ models, Results).
    * - S4
      - A spilled event queue settles at half rate and never recovers
      - serious
-     - Each queue pauses its lane by its occupancy (raised at seven words, dropped at six with at most two in the SRAM and write flop), so a saturated lane stops before its queue spills
+     - Each queue pauses its lane by its occupancy (high while it holds seven words or more), so a saturated lane stops before its queue spills
      - pipeline model; bench runs hot (sustained, 200.001 Gb/s) and shares (both kinds saturated at every share), and the skew run's spill cases
      - passed in the pipeline model and in the bench runs hot, shares and skew (run 19, bench)
    * - S5

@@ -303,8 +303,7 @@ for each ``lane_credit`` pulse. The partition returns a credit when the entry
 leaves the queue. A lane never sends an event without a credit, so no queue
 overflows.
 
-A queue raises ``lane_pause`` when it holds seven words and lowers it once it
-holds at most six, with at most two of them in its SRAM and write flop. The
+A queue holds ``lane_pause`` high while it holds seven words or more. The
 lane treats a pause as a missing credit. At most ``PAUSE_SLACK`` more events
 reach the partition's pins after the first cycle in which ``lane_pause`` is
 high there, and the queue absorbs them.

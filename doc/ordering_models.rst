@@ -97,27 +97,21 @@ these steps in order:
 #. While the SRAM and its read are empty, the buffer feeds the prefetch
    directly, and an arriving word goes straight to the prefetch when the
    buffer is empty too.
-#. ``lane_pause`` is raised when the queue will hold ``PAUSE_HIGH`` words or
-   more after the cycle, counting the buffer, SRAM, read and prefetch. Once
-   raised, it is held until the queue holds ``PAUSE_LOW`` words or fewer and
-   at most two of them wait in the SRAM and write buffer. ``PAUSE_SLACK``
-   (4 in the model) more words may arrive after it rises.
+#. ``lane_pause`` is high when the queue will hold ``PAUSE_WORDS`` words or
+   more after the cycle, counting the buffer, SRAM, read and prefetch.
+   ``PAUSE_SLACK`` (4 in the model) more words may arrive after it rises.
 #. The watermark of each shard is written in the cycle in which the queue
    takes the word.
 
-The RTL raises the pause at 7 words and drops it at 6, with a prefetch of 8.
-The model uses ``PAUSE_HIGH`` = 5 and ``PAUSE_LOW`` = 4, the lowest pair one
-apart at which the SRAM term ever holds the pause. At 4 and 3 the term could
-act only with the prefetch and read empty and three words behind them, which
-the model never reaches because it reads the SRAM as soon as the prefetch has
-room. Note that the model's pause therefore rises only once two words wait
-behind the prefetch, while the RTL's rises with a prefetch entry still free.
+The RTL pauses at 7 words, with a prefetch of 8, and the model at
+``PAUSE_WORDS`` = 5, with a prefetch of 3. The model's pause therefore rises
+only once two words wait behind the prefetch, while the RTL's rises with a
+prefetch entry still free.
 
 The checks are no overflow of any buffer, pops in arrival order, release order
 between the two shards, credits equal to the free capacity, and two liveness
 properties: every queued event can still be released, and a spilled queue can
-return to bypass. A cover property fails the run unless some state has the
-pause held by the SRAM term alone.
+return to bypass.
 
 The pipeline model leaves out the snapshot queue, ECC correction on the read
 path (a discarded word returns its credit like a pop), the seen bits (both
@@ -351,7 +345,7 @@ cycle while the merge pops in every cycle from cycle 8 fills the SRAM. The
 forced writes take every read, the prefetch runs dry, and in cycle 14 a forced
 write finds the SRAM full. Credits of 8 (buffer and SRAM) pass with or without
 the pause. Credits of 9, 10 and 11 pass with the pause only because
-``lane_pause`` stops the lane within ``PAUSE_SLACK`` words of ``PAUSE_HIGH``,
+``lane_pause`` stops the lane within ``PAUSE_SLACK`` words of ``PAUSE_WORDS``,
 so the queue never holds more than 9 words. We do not rely on the pause for
 loss.
 
@@ -376,9 +370,9 @@ models, and the RTL must match them or be checked again.
   variant was not checked.
 * The write buffer feeds the prefetch directly while the SRAM and its read are
   empty, without using the SRAM port.
-* ``lane_pause`` follows the occupancy of the whole queue with hysteresis
-  (step 6 of the pipeline model). It rises in the cycle after the occupancy
-  first reaches ``PAUSE_HIGH``.
+* ``lane_pause`` follows the occupancy of the whole queue (step 6 of the
+  pipeline model). It rises in the cycle after the occupancy first reaches
+  ``PAUSE_WORDS``.
 * The held event's watermark beat repeats in every cycle until the event
   leaves.
 

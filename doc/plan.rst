@@ -134,21 +134,24 @@ that passes, which caps it at half rate, and every word that arrives while it
 is spilled forces a write that takes a read's cycle. A lane that offers a word
 in every cycle must therefore be stopped before its queue spills and started
 again before its head runs out. Each queue counts the words that it holds in
-every stage and drives ``lane_pause`` from that count with hysteresis:
+every stage and holds ``lane_pause`` high while the count is at least
+``PAUSE_WORDS`` = 7:
 
-* ``lane_pause`` rises when the count reaches ``PAUSE_HIGH`` = 7.
-* It falls when the count is at most ``PAUSE_LOW`` = 6 and at most two words
-  wait in the SRAM and the write flop. Those two are read before the lane's
-  next word arrives in the western pair, so that word finds the queue in
-  bypass and forces no write.
 * The eastern lane brings its next word five cycles after the pause falls at
   the pin, and the head is popped in each of those cycles and the one in which
-  the word arrives, so six words must be left. That sets ``PAUSE_LOW``.
+  the word arrives, so six words must be left when it falls. That sets
+  ``PAUSE_WORDS``.
 * After the count reaches seven, up to five more words arrive in the eastern
   pair, one in each cycle in which the head is popped too. With ``tx_ready``
   low one cycle in 17, a queue that is popped in every ready cycle therefore
   holds at most eight words. The prefetch holds eight, and the SRAM takes
   words only when the output stalls.
+* When the output resumes after a stall, the reads keep the prefetch and the
+  read stage at seven words or more until the SRAM and the write flop are
+  empty, so the count falls to six only once the queue is back in bypass. Words
+  discarded on read can bring it there earlier, and a word that then arrives
+  forces a write and delays one read. Nothing is lost, since the credits
+  cover the SRAM and the write flop.
 
 With this rule the head holds a word in every cycle in which the merge or the
 mix can take one while the lane keeps offering, in both pairs. The testbench

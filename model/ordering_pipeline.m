@@ -7,8 +7,7 @@ const
   PREFETCH_DEPTH: 3;        -- head, next and one more
   CREDITS: 8;               -- buffer and SRAM, the prefetch being the margin
   PAUSE_SLACK: 4;
-  PAUSE_LOW: 4;             -- RTL 6, the lowest at which the SRAM term can hold the pause
-  PAUSE_HIGH: 5;            -- RTL 7, PAUSE_LOW + 1
+  PAUSE_WORDS: 5;           -- RTL 7
   LAST_TS: 2;
   END_TS: 3;
 
@@ -264,10 +263,8 @@ ruleset input0: input_t; ts0: ts_t; input1: input_t; ts1: ts_t do
     endif;
 
     -- PAUSE
-    -- Decided on the occupancy after this cycle. It falls only once at most
-    -- two words wait in the SRAM and write buffer.
-    pause := queue_count() >= PAUSE_HIGH |
-             (pause & (queue_count() > PAUSE_LOW | sram_count + buffer_count > 2));
+    -- Decided on the occupancy after this cycle
+    pause := queue_count() >= PAUSE_WORDS;
     if !pause then slack_used := 0; endif;
 
     -- WATERMARKS
@@ -296,7 +293,3 @@ liveness "every queued event is released"
 
 liveness "a spilled queue returns to bypass"
   !spilled() & buffer_count = 0 & !pause;
-
--- At lower thresholds the SRAM term never decides, and this cover then fails.
-cover "the SRAM term holds the pause"
-  pause & queue_count() <= PAUSE_LOW & sram_count + buffer_count > 2;
