@@ -151,7 +151,8 @@ reset, registered at the top. ``cfg_chan_base`` changes only at an apply, while
 zero, and the top fills it in at grant, so the four copies share one abstract.
 
 The partition's ``clk`` pin is fed early by the partition's own insertion
-delay (213.7 ps at SS), so that its registers arrive with the top's.
+delay (227.8 ps at SS, the mean register arrival in run 20), so that its
+registers arrive with the top's.
 The abstract's arcs include that delay, so a new partition layout needs the
 top's tree rebuilt.
 

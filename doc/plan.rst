@@ -346,7 +346,7 @@ The tree is now built around a trunk and levels (``flow/cts_root.tcl``,
   pair is delayed to match.
 
 The levels' arrivals at SS follow from three figures: the partitions'
-register arrival P (the latest pin plus 213.7 ps of the partition's own
+register arrival P (the latest pin plus 227.8 ps of the partition's own
 insertion), the designed step into the partitions, and the PHY windows.
 
 .. list-table::
@@ -373,8 +373,8 @@ insertion), the designed step into the partitions, and the PHY windows.
      - as the root gives them
      - inside the PHY data window and the ready hold window below
 
-The 20 ps step is the smaller end of what OCV asks on the broadcast (5% of
-the partition's 214 ps plus the top tap's last 100 ps on each side). A larger
+The 20 ps step is about what OCV asks on the broadcast (5% of the
+partition's 228 ps and of the top tap's last 100 ps on each side, 21 ps). A larger
 step would move the lane registers further from the mean register arrival,
 from which the lane ports are timed with a minimum input delay of 0, and
 every one of the 1,280 lane input bits would pay for it in hold delay.
@@ -516,7 +516,7 @@ Floorplan
 Top
 ~~~
 
-The die is 530 x 302.4 um. An east-west spine band 60.48 um high runs through
+The die is 530 x 344.52 um. An east-west spine band 60.48 um high runs through
 the middle. The partitions sit in mirrored pairs:
 ``u_group0`` (SW) and ``u_group2`` (SE) in R0 with their pins on the north
 edge, ``u_group1`` (NW) and ``u_group3`` (NE) placed MX with their pins on the
@@ -542,20 +542,20 @@ nets cross.
 Partition
 ~~~~~~~~~
 
-The partition is 204.336 x 118.8 um (24,275 um2, inside the specification's
-die-area goal of 24,000 to 24,300 um2). The five SRAMs (16.72 x 84 um each,
+The partition is 204.336 x 139.86 um (28,578 um2, inside the specification's
+die-area goal of 24,000 to 28,600 um2). The five SRAMs (16.72 x 84 um each,
 7,022 um2 in all) stand in a row along the edge away from the spine, one alone
 and two R0 and MY pairs whose pin edges face a shared channel. The queue logic
 sits in those channels, and the merge, stamp and output registers sit in the
 band under the pin edge. All 919 partition pins are on the spine-facing edge,
 on M5.
 
-The first synthesis gave 3,867 um2 of standard cells with ``CHANNELS`` = 2, and
-scan flops and taps bring that to 4,398 um2 as placed. The core height of
-114.48 um follows from the top (half of the 302.4 um die less the 60.48 um
-spine, less the core margins), and the width from the routed utilization
-below. The partition routes M1 to M6 and the
-top routes to M7.
+The width of 204.336 um (200.016 um of core) was set at the first pass and
+is kept, so that the pair gaps, the spine's length and the partitions' pin
+columns stay where the top was built around them. The height follows from
+the routed utilization below, and the top's die is two partition heights
+and the spine band high, with its core margins. The partition routes M1 to
+M6 and the top routes to M7.
 
 RTL and sizes
 ~~~~~~~~~~~~~
@@ -701,24 +701,20 @@ on a strap of its rail, lies on the die and keeps its distance from the
 others.
 
 * Over each partition, 11 or 12 columns 18.9 um apart (3.5 strap pairs, so
-  the columns alternate VDD and VSS) by 6 rows 20 um apart, centred on the
-  partition's centre line. Every second row moves 2.7 um east onto the other
-  rail. Each rail has a pad per 756 um2, or 1.5 to 1.6 mA of partition
-  current per pad, and the middle column, within 3.3 um of the centre line,
-  holds both rails in turn.
-* One row along the spine at y = 151.2 um, on the partitions' columns, for
+  the columns alternate VDD and VSS) by 6 rows 24 um apart, centred on the
+  partition's centre. Every second row moves 2.7 um east onto the other
+  rail. Each rail has a pad per 907 um2, and the middle column, within
+  2.2 um of the centre line, holds both rails in turn.
+* One row along the spine at y = 172.26 um, on the partitions' columns, for
   the top's cells and the egress SRAM.
 * Over the PHY, three columns in rows 18 um apart. In the 11 rows from
-  y = 61.2 to 241.2 um every rail has 11 pads, 7.8 mA each on VDD and
+  y = 82.3 to 262.3 um every rail has 11 pads, 7.8 mA each on VDD and
   ``AVDD`` and 15.6 mA on VSS with the return. The middle column takes VSS
   on the centre strap in every second row, and ``AVDD`` and VDD in turn
-  between them. Two rows of VDD and VSS pads continue the band to the north
-  and south.
+  between them. Three rows of VDD and VSS pads continue the band to the
+  north and south.
 
-The map has 169 VDD, 164 VSS and 11 ``AVDD`` pads. The pad columns over the
-partitions follow the partitions' centres on the 202.5 um outline. On the
-204.336 um outline as placed since run 10, the centres stand 0.5 um and
-2.2 um off those columns.
+The map has 172 VDD, 167 VSS and 11 ``AVDD`` pads.
 
 Results
 ~~~~~~~

@@ -1,5 +1,5 @@
 [pad]
-die_um = [530.0, 302.4]
+die_um = [530.0, 344.52]
 size_um = 16.0
 gap_um = 2.0                       # least space between two pads
 point_offsets_um = [-5.4, 0.0, 5.4]  # source points along each strap under a pad
@@ -18,15 +18,15 @@ east_groups = 7
 
 # Each partition gets a block of pads centred on its vertical centre line,
 # since the grid analysis takes each M6 pin's current at the pin's centre.
-# The centres follow from the floorplan with the 202.5 um outline. Columns
+# The centres follow from the floorplan. Columns
 # alternate VDD and VSS, and every second row moves half a strap pair east
 # onto the other rail.
 [partitions]
-centres_um = [[123.282, 61.56], [123.282, 240.84], [337.554, 61.56], [337.554, 240.84]]
+centres_um = [[124.2, 72.09], [124.2, 272.43], [340.2, 72.09], [340.2, 272.43]]
 column_pitch_um = 18.9
 columns = [[-6, 5], [-6, 5], [-5, 5], [-5, 5]]
-row_offsets_um = [-50.0, -30.0, -10.0, 10.0, 30.0, 50.0]
-spine_row_um = 151.2
+row_offsets_um = [-60.0, -36.0, -12.0, 12.0, 36.0, 60.0]
+spine_row_um = 172.26
 
 # Three columns of pads over the PHY, each with its place for each rail. The
 # PHY's pins take their current at their centre line, so every rail has pads
@@ -38,9 +38,9 @@ columns_um = [
   { VDD = 500.496, VSS = 497.796, AVDD = 495.096 },
   { VDD = 516.696, VSS = 513.996, AVDD = 519.396 },
 ]
-centre_row_um = 151.224
+centre_row_um = 172.284
 row_pitch_um = 18.0
-rows = [-7, 7]
+rows = [-8, 8]
 footprint_rows = [-5, 5]
 footprint_nets = [
   ["VDD", "VSS", "AVDD"],
