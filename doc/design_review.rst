@@ -10,7 +10,9 @@ against the requirements and the plan alone (W1 to W8), after it had been
 built once. ECO 1, the AHB-Lite ERROR response, was read against the
 requirements, the plan and the change alone (its draft RTL patch and the way
 the ECO is made on release 1.1's routed top) before the patch was settled
-(E1 to E7). The table keeps each failing case, its severity, the
+(E1 to E7). The partition's taller outline for the repaired event queues was
+read against the plan's clock tree and power sections before the top was
+laid out with it (O1 and O2). The table keeps each failing case, its severity, the
 fix and the test or run that covers it. The status column says whether that test
 has run and passed on the current design. Every status quotes run 16, the
 release 1.1 run from a clean checkout at commit 99aee7e, unless it names
@@ -46,7 +48,7 @@ models, Results).
      - serious
      - 8 entries, with the loop stated in cycles in the design plan
      - bench run hot (each shard in turn offering an event in every cycle to one partition, in both pairs, a message in every ready cycle over 180 frames once settled)
-     - passed in the bench run hot at 200.001 Gb/s (run 19, bench)
+     - passed in the bench run hot at 200.001 Gb/s (run 20, bench)
    * - R4
      - Equal timestamps in one shard were dropped, and a release at or past T could send (T, 2) ahead of a later (T, 0)
      - serious
@@ -136,7 +138,7 @@ models, Results).
      - serious
      - Each queue pauses its lane by its occupancy (high while it holds seven words or more), so a saturated lane stops before its queue spills
      - pipeline model; bench runs hot (sustained, 200.001 Gb/s) and shares (both kinds saturated at every share), and the skew run's spill cases
-     - passed in the pipeline model and in the bench runs hot, shares and skew (run 19, bench)
+     - passed in the pipeline model and in the bench runs hot, shares and skew (run 20, bench)
    * - S5
      - Events accepted right after a main reset use the reset bases
      - serious
@@ -170,9 +172,9 @@ models, Results).
    * - V4
      - A die-area goal from 23,800 um2 passes partition outlines that fail 52% utilization
      - minor
-     - Goal of 24,000 to 24,300 um2, with utilization of at most 52% over the core kept as the project's own check
+     - Goal of 24,000 to 24,300 um2, and 24,000 to 28,600 um2 since the event queues' prefetch holds eight words, with utilization of at most 52% over the core kept as the project's own check
      - floorplan check and the die_area_um2 goal on the partition's final layout
-     - passed (run 16): 51.50% utilization and a 24,275 um2 die on the partition's final layout
+     - passed (run 20): 51.05% utilization and a 28,578 um2 die on the partition's final layout
    * - V5
      - No partition hangs on AVDD, so its 1.9% at the top leaves 0.6% inside the PHY, and the AVDD load and the PHY's return current on VSS are stated nowhere
      - minor
@@ -269,3 +271,15 @@ models, Results).
      - Every difference over 1 ps between release 1.1's and the ECO's worst figures is traced in the run record to its cause, with the edited leaf and the tapped nets named
      - before and after comparison of every worst setup and hold figure, both modes, SS, TT and FF
      - measured (run 17, and the same in run 18, the release 1.2 run): every figure within 1 ps but two clk_main port checks at FF (-1.4 ps), whose launch clocks run on trunk wires that the router moved (34 clock nets rerouted)
+   * - O1
+     - The partition's registers now sit 227.8 ps after its clk pin at SS (run 20's mean), while the top's tree places the partitions' pins for 222.2 ps, so the designed 20 ps step into the partitions shrinks to about 14 ps and the broadcast's hold margin with it
+     - minor
+     - The partition's views report its mean register clock arrival at each corner, and the top's tree takes the SS figure
+     - the top's clock tree report, signoff slack at the top and flat timing
+     - open: the top of run 20 is being laid out
+   * - O2
+     - With the top's die 42.12 um taller, the bump map's partition blocks (rows up to 50 um from centres at y = 61.56 and 240.84 um) leave 22 um of every southern partition and 44 um of every northern one without a pad, and put the northern blocks' lowest row over the spine
+     - minor
+     - Partition blocks on the new centres with rows 24 um apart, the spine row and the PHY band on the new spine centre, and the sources regenerated
+     - signoff ir at the top
+     - open: the top of run 20 is being laid out

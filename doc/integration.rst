@@ -9,8 +9,8 @@ in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
 The design now holds three repairs and the AHB-Lite ERROR response in its
-RTL, and both levels are laid out again from it (run 19). Until that run's
-top is signed off, the last signed-off hand-off is release 1.1 (commit
+RTL, and both levels are laid out again from it (run 20), the partition on
+a taller outline. Until that run's top is signed off, the last signed-off hand-off is release 1.1 (commit
 99aee7e, run 16), and release 1.2 (commit 51ec0d9, run 18) added the ERROR
 response to it as an ECO. The README gives the status of every target.
 
@@ -140,8 +140,8 @@ u_group3  north-east  MX           south
 The gap between the east and west copies of a pair is at most 12 um. All
 919 pins are on M5 along the spine-facing edge. The partition routes M1 to
 M6, and its supply pins are its M6 straps, which the top reaches through its
-M7 straps. The partition's outline is 204.336 x 118.8 um, at 51.50%
-utilization in run 16.
+M7 straps. The partition's outline is 204.336 x 139.86 um, at 51.05%
+utilization in run 20, and the top's die is 530 x 344.52 um.
 
 Every port is registered inside the partition within a few microns of its
 pin, and every top signal that meets it is a flop on the spine, so the
@@ -308,7 +308,7 @@ the fabric returns ``ahb_hreadyout`` as ``ahb_hready`` in the same cycle. In
 release 1.2 (runs 17 and 18) ``ahb_hreadyout`` was valid 858 ps after the
 fabric registers' mean clock arrival at SS, so the fabric's return path to
 ``ahb_hready`` had to take no more than 142 ps to meet the 1,000 ps input
-budget. The top laid out in run 19 has not yet been timed for this.
+budget. The top laid out in run 20 has not yet been timed for this.
 
 What the hand-off does not cover
 --------------------------------

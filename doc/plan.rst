@@ -563,7 +563,7 @@ RTL and sizes
 The RTL was frozen for the first full pass and the three releases that
 followed it. It has changed since only for a failing test or a report, and
 each change is recorded in the run records. The figures below are those of
-the current RTL (run 19).
+the current RTL (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -573,9 +573,9 @@ the current RTL (run 19).
      - cell area, synthesis
      - cells, taps and SRAM, final layout
    * - channel_group
-     - 42,449
-     - 5,700 um2
-     - 13,897 um2, 60.69% of the core (run 19)
+     - 42,293
+     - 5,601 um2
+     - 13,840 um2, 51.05% of the core (run 20)
    * - nabarlek_seq
      - 50,434
      - 8,090 um2
@@ -590,8 +590,12 @@ repair grew the cells again and the routed utilization came to 52.06%. The
 outline was then widened to 204.336 x 118.8 um (200.016 um of core, 3,704
 sites), still inside the die-area goal, and the routed partition held
 51.64% of its core (run 10). The event queues' eight-entry prefetches add
-2,580 flops and their selects to each partition, and on the same outline the
-routed partition holds 60.69% of its core (run 19).
+2,580 flops and their selects to each partition, and on that outline the
+routed partition held 60.69% of its core (run 19). At 52% those 13,897 um2
+need 26,725 um2 of core, 133.6 um of core height on the same width. The
+outline was made 139.86 um high (135.54 um of core, 28,578 um2 of die, the
+most that the die-area goal allows on a whole number of rows), and the
+routed partition holds 13,840 um2, 51.05% of its 27,110 um2 core (run 20).
 
 Power
 -----

@@ -1,5 +1,5 @@
 Partition outline, top clock tree by levels, scan order, ECO and power grid
-==========================================================================
+===========================================================================
 
 This pass rebuilt the partition on the 52% outline and re-closed it, rebuilt
 the top's clock tree around a trunk and register levels, reordered the top's

@@ -84,14 +84,14 @@ in the top's ECO.
 Flow figures, top
 -----------------
 
-================  ==============  ==============
-stage             SS setup / hold FF setup / hold
-================  ==============  ==============
-clock tree        +14.6 / +20.0   +107.6 / +8.8
-global route      +11.0 / +23.9   +110.4 / +10.0
-routed            +10.6 / +17.0   +109.1 / +2.5
-after the ECO     +20.8 / +10.5   +117.2 / -5.5
-================  ==============  ==============
+=============  ===============  ===============
+stage          SS setup / hold  FF setup / hold
+=============  ===============  ===============
+clock tree     +14.6 / +20.0    +107.6 / +8.8
+global route   +11.0 / +23.9    +110.4 / +10.0
+routed         +10.6 / +17.0    +109.1 / +2.5
+after the ECO  +20.8 / +10.5    +117.2 / -5.5
+=============  ===============  ===============
 
 The ECO upsized 136 drivers and added 32 buffers for slew, took three clock
 leaf drivers over 70 ps of slew at SS to the next drive strength, gave six

@@ -158,15 +158,15 @@ exits with FAIL, as written. It was seen to fail once on a bad input before
 The ECO's own endpoints, worst slack in ps from ``signoff``'s endpoint
 tables:
 
-==================================  =========  =========  =========  =========
-endpoint                            setup SS   hold SS    hold FF    note
-==================================  =========  =========  =========  =========
-ERROR flops and ``data_valid`` D    +569.8     above 58   above 24
-SI of the splice (``ahb_hrdata[8]``) above      +58.2      +24.1      shift step
-``ahb_hreadyout``                   +641.9     +366.8     +177.0     func
-``ahb_hresp``                       +612.5     +404.5     +201.8     func
-``ahb_hreadyout`` in shift          +5,707     +222.6     +59.3
-==================================  =========  =========  =========  =========
+==========================================  ========  ========  ========  ==========
+endpoint                                    setup SS  hold SS   hold FF   note
+==========================================  ========  ========  ========  ==========
+ERROR flops and ``data_valid`` D            +569.8    above 58  above 24
+SI of the splice (``ahb_hrdata[8]``)        above     +58.2     +24.1     shift step
+``ahb_hreadyout``                           +641.9    +366.8    +177.0    func
+``ahb_hresp``                               +612.5    +404.5    +201.8    func
+``ahb_hreadyout`` in shift                  +5,707    +222.6    +59.3
+==========================================  ========  ========  ========  ==========
 
 ``ahb_hreadyout``'s worst setup path starts at the fabric reset
 synchroniser (``u_fabric_reset.u_second``) on the west edge. Its copy of the

@@ -295,3 +295,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations
      - 50,434 cells at synthesis
+   * - 20 partition (52% outline)
+     - channel_group
+     - to GDS and views; SIGNOFF PASS (28 checks)
+     - +39.4 (SS)
+     - 0
+     - +5.88 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.05% utilization on 204.336 x 139.86 um, 42,293 cells at synthesis
+   * - 20 top (52% outline)
+     - nabarlek_seq
+     - in progress when the record was written; not signed off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 50,434 cells at synthesis, 530 x 344.52 um die

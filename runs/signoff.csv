@@ -2,18 +2,18 @@ name,figure,value
 channel_group,bench_publish_gbps,200.001
 channel_group,bench_release_latency_cycles,13
 channel_group,bench_skew_publish_gbps,200.001
-channel_group,cell_area_um2,6785.62
-channel_group,core_area_um2,22897.8
-channel_group,die_area_um2,24275.1
+channel_group,cell_area_um2,6714.85
+channel_group,core_area_um2,27110.2
+channel_group,die_area_um2,28578.4
 channel_group,excepted_endpoints,0
 channel_group,exceptions,2
-channel_group,hold_slack_ns,0.005322
+channel_group,hold_slack_ns,0.005879
 channel_group,period_ns,1.2047
-channel_group,power_mw,42.1986
-channel_group,setup_slack_ns,0.027036
-channel_group,synth_cells,42449
+channel_group,power_mw,43.0044
+channel_group,setup_slack_ns,0.039376
+channel_group,synth_cells,42293
 channel_group,timed_endpoints,32662
-channel_group,wire_length_um,337461
+channel_group,wire_length_um,326708
 nabarlek_seq,bench_publish_gbps,200.001
 nabarlek_seq,bench_release_latency_cycles,13
 nabarlek_seq,bench_skew_publish_gbps,200.001
