@@ -133,9 +133,13 @@ What failed or went unchecked
 
 * The top is not signed off on the new outline (Top layout, above).
 * The claim that only discarded reads can make the removed SRAM term
-  decisive rests on the reasoning above. No bench case drives the queue
-  through a run of uncorrectable words after a spill, where the pause can
-  now fall with words still in the SRAM.
+  decisive rests on the reasoning above. A case added to the bench's errors
+  run afterwards (commit 3c38a5b, not in the partition's --record run)
+  plants double errors in the first four words that a stalled queue spills
+  while its shard keeps offering, in partitions 1 and 2, and passes: no
+  loss, 4 discards counted, and 192 transfers in 192 ready cycles after the
+  release. The bench cannot see the SRAM's fill, so it does not show that a
+  word arrived while words still waited there.
 * The partition's worst setup path moved from the prefetch selects (run
   19) to the lane tap's watermark, on longer wires in the taller outline.
   Its slack grew, and the path was not examined further.
