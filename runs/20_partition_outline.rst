@@ -113,6 +113,11 @@ applicable: frozen, antenna, rebuilt, levels, faults, record.
   total            43 mW on the run test=workload, mode func, corner TT
   mutants          all: 93.3% by the design's own bench alone
 
+After the errors run gained its discard case (commit 3c38a5b), the
+partition's bench, gatesim, coverage and mutants were run again on the same
+layout (``--only``, 14:07 UTC): bench 10 of 10, gatesim 14 of 14, coverage
+99.1% and 98.8%, mutants 28 of 30 and 18 of 20, all passing.
+
 Own checks on the routed partition: floorplan 51.05% of 27,110 um2 (pass;
 60.69% and a failure in run 19), keep-outs, pins, macro orientation, 8
 chains and M2 to M6 pass; Vt mix 16.82% SLVT (pass); scan flush through all
@@ -123,10 +128,40 @@ Top layout
 
 ``scripts/ci.tcl signoff`` ran the top's build (``make final
 LEVEL=nabarlek_seq THREADS=8``) from 11:52 UTC beside the partition's
-sign-off. Synthesis gave 50,434 cells as in run 19, placement took 1,277 s
-and the clock tree 661 s. The later stages, the top's sign-off, the
-hand-off views, flat timing and the top's own checks had not finished when
-this record was written.
+sign-off, and later beside a CI run in a clean clone and two function
+checks, so its stage times are not comparable with run 19's.
+
+===================  ==========================  ==================
+stage                run 20                      run 19
+===================  ==========================  ==================
+synthesis            96 s, 50,434 cells          80 s, 50,434 cells
+floorplan and PDN    39 s                        35 s
+placement            1,277 s, 4.6 GB             1,052 s, 4.3 GB
+clock tree           661 s                       669 s
+routing              7,336 s, 19.4 GB            6,735 s, 20.8 GB
+===================  ==========================  ==================
+
+Slack at SS and FF as the flow reads it (setup / hold, ps):
+
+================  ===============================  ===============================
+stage             run 20                           run 19
+================  ===============================  ===============================
+clock tree        +2.3 (SS setup)                  -0.2 (SS setup)
+global route      +10.9 / +15.0, +114.7 / +10.1    -14.2 / +13.3, FF hold +10.0
+routed            -10.4 / +20.1, +116.2 / +6.4     +23.0 / +25.2, +66.4 / +1.1
+================  ===============================  ===============================
+
+The clock tree step's worst paths are lane inputs into ``g_lane[0]``'s port
+register (+2.3 ps) and the PHY branch's ``tx_data`` flops into the PHY's
+pins. Global route had no overflow (M2 20.4%, M4 21.8%). Detailed routing
+ended with no violations after seven passes (24,102, 2,412, 1,408, 53, 8,
+8 and 0). The routed read misses setup by 10.4 ps on one endpoint, which
+was not traced here; the ECO stage's own first read, after its extraction,
+gives -0.39 ps of setup, +6.4 ps of hold, one electrical violation and the
+forwarded clock 30.6 ps from the registers' mean at SS (30 allowed). The
+ECO stage started at 14:31 UTC and was running when this record was
+written. Its mend, fill and GDS, the top's sign-off, the hand-off views,
+flat timing and the top's own checks have not run.
 
 What failed or went unchecked
 -----------------------------
