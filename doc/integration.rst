@@ -308,7 +308,11 @@ the fabric returns ``ahb_hreadyout`` as ``ahb_hready`` in the same cycle. In
 release 1.2 (runs 17 and 18) ``ahb_hreadyout`` was valid 858 ps after the
 fabric registers' mean clock arrival at SS, so the fabric's return path to
 ``ahb_hready`` had to take no more than 142 ps to meet the 1,000 ps input
-budget. The top laid out in run 20 has not yet been timed for this.
+budget. On run 20's top, whose sign-off failed on a netlist fault elsewhere
+(run record 20), ``ahb_hreadyout`` met its output budget at SS by 766.5 ps,
+so it was valid 733.5 ps after that mean and left the return path 266.5 ps.
+No top of the current RTL has been signed off, so that figure is not yet
+one to build on.
 
 What the hand-off does not cover
 --------------------------------

@@ -156,17 +156,199 @@ register (+2.3 ps) and the PHY branch's ``tx_data`` flops into the PHY's
 pins. Global route had no overflow (M2 20.4%, M4 21.8%). Detailed routing
 ended with no violations after seven passes (24,102, 2,412, 1,408, 53, 8,
 8 and 0). The routed read misses setup by 10.4 ps on one endpoint, which
-was not traced here; the ECO stage's own first read, after its extraction,
-gives -0.39 ps of setup, +6.4 ps of hold, one electrical violation and the
-forwarded clock 30.6 ps from the registers' mean at SS (30 allowed). The
-ECO stage started at 14:31 UTC and was running when this record was
-written. Its mend, fill and GDS, the top's sign-off, the hand-off views,
-flat timing and the top's own checks have not run.
+was not traced here; the ECO stage's own first read, on the route stage's
+extraction, gives -0.39 ps.
+
+ECO, mend and final
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage's first attempt (14:31 UTC) stopped with the session at
+15:40. It ran again from the routed database at 16:03 (4,085 s, 20.3 GB),
+the mend stage and final after it, all at 8 threads:
+
+================  ===================================  ===============
+stage             setup / hold at SS, then at FF (ps)  time
+================  ===================================  ===============
+before the ECO    -0.4 / +20.1, +116.2 / +6.4          -
+after the ECO     +22.9 / +20.1, +122.8 / -0.0         4,085 s
+after the mend    +22.3 / +19.0, +98.3 / +5.4          3,749 s
+final             75.7% of the core in cells           203 s
+================  ===================================  ===============
+
+The ECO's resizer resized 118 cells and added 47 buffers on slew, and the
+stage itself gave 149 weak drivers the next drive strength, put four
+buffers at the centres of far loads, five clock drivers a stronger cell and
+three groups of far clock sinks a leaf buffer, and took two delay buffers out of the forwarded clock's feed:
+``clk_main_out`` went from +30.6 to -17.8 ps of the registers' mean at SS
+and from +34.9 to +6.7 ps at FF. 524 nets were routed again, with no
+violations left after the router's passes.
+
+The mend stage's first run on that database showed two faults that the
+stage could not mend as it stood:
+
+* The shift path from the fabric's ``u_config_cdc.shadow_apply`` register
+  into ``u_apply.again_reg/D`` read -111.0 ps of hold at FF and -63.7 ps at
+  SS under the shift SDC. While shifting, ``scan_clk`` reaches the fabric
+  registers about 240 ps before the main ones (a 16-buffer delay line and
+  the fabric clock mux against the main trunk), and the shift SDC lifts
+  hold only on the crossings' endpoints that it lists.
+  ``u_apply.again_reg``, which the apply repair added, is not among them,
+  although it is a scan flop (SDFHx1) whose D pin ``scan_en`` bypasses as
+  it does theirs. The stage gave each endpoint one delay cell, and an HB4
+  left -69.7 ps.
+* The ECO's resizer, which read no wire estimate there (EST-0027, wire
+  load models), had hung the SE pins of 68 clock gates (66 in
+  ``config_cdc``, one each in the error counters and the apply control) on
+  one BUFx16f, spread over 52.5 x 29.4 um and up to 57 um from it. With ``scan_en`` held by the SDC's case analysis, as sign-off
+  holds it, the timer read up to 521.7 ps of slew at SS against the
+  libraries' 320 ps; the stage's next drive strength (BUFx24) gave 519.7.
+
+The stage now puts up to four delay cells in a row in front of a pin that
+the largest one leaves under its margin, and buffers, in groups of up to
+12, the far loads of a net that its strongest driver leaves over the slew
+limit (commit 8cf9c30). On the same ECO database it gave
+``u_apply.again_reg/D`` three HB4 cells (+11.1 ps of hold on the stage's
+estimate, 223.4 ps of setup at SS), moved 42 SE loads to four BUFx4
+(200.6 ps at SS on the old net, 28.1 ps or less on the new ones), mended
+46 endpoints in all (44 lane input D pins and a scan step with one cell
+each), took a shift path into the PHY branch's ``tx_data[104]`` flop from
+-31.7 to +27.6 ps of setup by making its hold cell smaller (HB4 to HB2),
+and moved chain 8's tail latch, clocked 75.2 ps after the main registers'
+mean at SS, to a leaf whose registers sit 16.7 ps before it. 230 nets were
+routed again with no violations.
+
+That first run ended with a Tcl error after it had written its database,
+because the stage's script was edited while the session still read it
+from the file; make removed the database, and the stage ran again from the
+same ECO database with the committed script (18:51 to 20:05 UTC), with the
+same figures. The partition's mend and final ran again with it, since the
+script is one of their inputs, and wrote a database equal to the signed-off
+one (the same SHA-256); its sign-off was repeated on it (below).
+
+The final layout holds 56,828 cells without fill and taps, 2,750 of them
+hold cells (4.84%; ``scripts/hold_cells_by_level.tcl``).
+
+.. image:: 20_nabarlek_seq_final.png
+   :width: 600
+   :alt: The routed top of run 20, with the spine along the middle, the PHY on the east edge and the four partitions as abstracts above and below it
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/nabarlek_seq.toml --record -j 8`` (1.6d) started at
+20:10 UTC on this final layout, beside the hand-off (``make handoff
+HANDOFF_UPDATE=0 THREADS=4``, which passed) and the top's own checks.
+Its checks up to the power and drop analyses:
+
+* lock, size, design, structure, crossings, placement, bench (17 of 17),
+  coverage, mutants, LVS, grid, parasitics and corners pass.
+* equiv and rtl fail on the same four points: the next states of
+  ``egress_data[211]_reg``, ``u_egress.prefetch[467]_reg`` and
+  ``u_egress.prefetch[723]_reg`` and the egress SRAM's ``wd_in[211]``
+  differ from the synthesised netlist and from the RTL. gatesim fails all
+  twelve runs on the final netlist, each on a message whose timestamp has
+  bit 3 wrong; 12 of its 24 items pass. Power and IR stop with an error, since
+  their workload fails on the final netlist.
+* electrical fails on two ``part_data`` inverters at SS, ``_49370_`` at
+  361.6 ps and ``_49369_`` at 356.2 ps against 320, in both modes.
+* slack fails on shift output hold at FF only: ``ahb_hrdata[28]`` at
+  -10.5 ps, five of 43 output endpoints missing by 22.7 ps in all.
+
+The netlist fault is the flow's. Tracing the SRAM pin back in the
+databases of every stage from 3_pdn to 6_final, ``u_egress.u_ram.wdata[211]`` is driven through
+the buffer ``wire8722`` from ``wdata[211]_reg`` after placement and from
+``wdata[230]_reg`` after the clock tree. The placement's repair had put
+that buffer on both the scan step out of ``wdata[211]_reg`` and the
+register's functional fan-out. The scan reorder after the tree traces
+back from the next flop's SI through buffers to the launching flop's QN
+net and moves the pin that it finds there to the run's new last flop; here
+that pin was the shared buffer's input, and the functional loads moved
+with it. The trace now stops at the first net that also feeds other logic
+(commit e2723f9). Replayed on run 20's placement, the new trace picks
+another pin at that one step of 16,498 and the same pin at every other.
+
+The two inverters drive ``part_data[1900]`` and ``[1901]`` to
+``lane_data[620]`` and ``[621]`` of both eastern partitions. They read
+under the mend stage's 305 ps target on the ECO's extraction, which the
+mend reads, and 361.6 and 356.2 ps on the mend's own extraction of the
+final layout (an OpenROAD session on 6_final.odb and 6_final.spef gives
+signoff's figures exactly), so the change came with the mend's routing;
+why was not traced. The mend stage checks no slew after its own routing.
+The five output pins were read by the mend stage's shift session and left
+to the report, since the stage mended register pins only.
+
+Figures of this run's sign-off timing, which stand for a layout that fails
+equiv (worst slack, ps):
+
+======  ======================  ======================  =====================
+mode    SS                      TT                      FF
+======  ======================  ======================  =====================
+func    setup +17.1, hold       setup +145.1, hold      setup +98.3, hold
+        +19.0                   +11.6                   +5.4
+shift   setup +27.3, hold       setup +108.5, hold      setup +98.3, hold
+        +19.0                   +11.6                   +4.9, output hold
+                                                        -10.5
+======  ======================  ======================  =====================
+
+The shift hold into ``u_apply.again_reg/D`` reads +7.7 ps at FF in
+signoff with the mend's three HB4 cells. ``ahb_hreadyout`` meets output
+setup at SS by 766.5 ps, so it is valid 733.5 ps after the fabric
+registers' mean clock arrival (858 in release 1.2). signoff still leaves
+the 640 lane skid registers without a clock in shift (no slack row for any
+of them at SS, 3,258 in func), so the pending row ``shift_gated_registers``
+stays.
+
+Own checks on this layout (``tclsh scripts/ci.tcl signoff`` with the
+top's steps, 20:10 to 20:45 UTC): floorplan (six macros, widest channel
+11.66 um, 9 chains, M2 to M7), Vt mix (6.66% SLVT), shift exceptions (431
+endpoints, 430 bypassed), reset simulation, the scan flush through all
+nine chains, and the forwarded clock and PHY arcs at SS and FF
+(``clk_main_out`` -16.4 ps from the registers' mean at SS, +8.1 ps at FF;
+PHY data setup +41.0 ps at SS, ready hold +25.4 ps at SS) pass. They do
+not see the netlist fault. Flat timing did not run on it.
+
+Mend stage changes for the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mend stage now mends output ports as well: a port whose hold is under
+the margin in the functional read or in the shift session gets its delay
+cells in front of the buffer that drives it, and its slack is read at the
+port (``flow/mend.tcl``, ``flow/mend_shift.tcl``). It has not run on a
+layout yet. The slew of nets that the mend routes again is not yet read
+after its routing.
+
+Top layout again
+~~~~~~~~~~~~~~~~
+
+With the reorder mended, ``make final LEVEL=nabarlek_seq THREADS=8``
+started the top again at its clock tree at 20:28 UTC (523 s; +2.3 ps of
+setup and +16.9 ps of hold at SS, +9.5 ps of hold at FF, as before).
+Global route had no overflow, and detailed routing was running when this
+record was written. The ECO, the mend with the change above, final, the
+sign-off, the hand-off, flat timing and the top's own checks remain.
 
 What failed or went unchecked
 -----------------------------
 
-* The top is not signed off on the new outline (Top layout, above).
+* The top is not signed off on the new outline. Run 20's top failed
+  equiv, rtl and gatesim through the scan reorder's fault, electrical on
+  two inverters and shift output hold at FF on five ``ahb_hrdata`` pins;
+  power and IR could not run, and flat timing did not run on it (Top
+  sign-off, above). The rebuilt top had reached detailed routing when this
+  record was written.
+* The mend stage's output-port mend has not run on a layout, and the stage
+  reads no slew after its own routing.
+* The ECO's resizer reads no wire estimate on the routed database
+  (EST-0027), so its slew repair works on wire load models; the mend's far
+  load buffers caught the one net that it left far over the limit.
+* The mend stage's read of run 20's ECO database, with the slew limit set
+  to 305 ps, lists 829 partition pins over 320 ps, 745 of them
+  ``lane_data`` pins of the eastern pair (up to 825.3 ps on
+  ``u_group2/lane_data[524]``). The partitions' views give their pins no
+  slew limit, so neither signoff nor the flow repairs them; flat timing
+  times the paths behind them with the partition's netlist, and did not
+  run on this layout. Whether release 1.2's top had such slews was not
+  looked at.
 * The claim that only discarded reads can make the removed SRAM term
   decisive rests on the reasoning above. A case added to the bench's errors
   run afterwards (commit 3c38a5b, not in the partition's --record run)

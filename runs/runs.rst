@@ -306,10 +306,10 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 51.05% utilization on 204.336 x 139.86 um, 42,293 cells at synthesis
    * - 20 top (52% outline)
      - nabarlek_seq
-     - routed; ECO stage running when the record was written; not signed off
-     - -10.4 (SS, flow's read)
-     - -10.4
-     - +6.4 (FF, flow's read)
+     - to GDS; SIGNOFF FAIL (equiv, rtl and gatesim on a fault of the flow's scan reorder; electrical on two inverters; shift output hold; power and IR not run); being laid out again from the clock tree
+     - +17.1 (SS)
      - 0
-     - 0 router violations
-     - 50,434 cells at synthesis, 530 x 344.52 um die
+     - +5.4 (FF), shift output hold -10.5 (FF)
+     - 0
+     - DRC and LVS pass
+     - 56,828 cells in the final layout, 530 x 344.52 um die
