@@ -253,6 +253,12 @@ Its checks up to the power and drop analyses:
   361.6 ps and ``_49369_`` at 356.2 ps against 320, in both modes.
 * slack fails on shift output hold at FF only: ``ahb_hrdata[28]`` at
   -10.5 ps, five of 43 output endpoints missing by 22.7 ps in all.
+* clocks fails on clock pin slew at TT in both modes: 93.47 ps on
+  ``part_hit[17]_reg/CLK`` against 60, 17 pins over. That register hangs
+  on ``clknet_1_1__leaf_clkbuf_late_2_net``, whose driver and two far sinks
+  the ECO changed (a stronger driver, and the sinks moved to a leaf buffer
+  of their own). Why the leaf is still that slow was not traced.
+* exceptions, constrained, sdc, macros and DRC pass.
 
 The netlist fault is the flow's. Tracing the SRAM pin back in the
 databases of every stage from 3_pdn to 6_final, ``u_egress.u_ram.wdata[211]`` is driven through
@@ -313,8 +319,11 @@ Mend stage changes for the next layout
 The mend stage now mends output ports as well: a port whose hold is under
 the margin in the functional read or in the shift session gets its delay
 cells in front of the buffer that drives it, and its slack is read at the
-port (``flow/mend.tcl``, ``flow/mend_shift.tcl``). It has not run on a
-layout yet. The slew of nets that the mend routes again is not yet read
+port (``flow/mend.tcl``, ``flow/mend_shift.tcl``). Run up to its edits on
+this run's ECO database in a scratch folder, it put one HB1 to HB3 cell in
+front of each of eight ``ahb_hrdata`` buffers (bit 28 from -10.2 to +7.2 ps
+on its estimate, over 1,100 ps of setup at SS); the placement and routing
+of those cells have not run. The slew of nets that the mend routes again is not yet read
 after its routing.
 
 Top layout again
@@ -332,12 +341,15 @@ What failed or went unchecked
 
 * The top is not signed off on the new outline. Run 20's top failed
   equiv, rtl and gatesim through the scan reorder's fault, electrical on
-  two inverters and shift output hold at FF on five ``ahb_hrdata`` pins;
+  two inverters, clocks on 17 clock pins slower than 60 ps at TT and shift
+  output hold at FF on five ``ahb_hrdata`` pins;
   power and IR could not run, and flat timing did not run on it (Top
   sign-off, above). The rebuilt top had reached detailed routing when this
   record was written.
-* The mend stage's output-port mend has not run on a layout, and the stage
-  reads no slew after its own routing.
+* The mend stage's output-port mend has not run on a whole layout, and the
+  stage reads no slew after its own routing.
+* The slow clock leaf at TT on run 20's top was not traced, and nothing in
+  the flow was changed for it.
 * The ECO's resizer reads no wire estimate on the routed database
   (EST-0027), so its slew repair works on wire load models; the mend's far
   load buffers caught the one net that it left far over the limit.

@@ -306,7 +306,7 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 51.05% utilization on 204.336 x 139.86 um, 42,293 cells at synthesis
    * - 20 top (52% outline)
      - nabarlek_seq
-     - to GDS; SIGNOFF FAIL (equiv, rtl and gatesim on a fault of the flow's scan reorder; electrical on two inverters; shift output hold; power and IR not run); being laid out again from the clock tree
+     - to GDS; SIGNOFF FAIL (equiv, rtl and gatesim on a fault of the flow's scan reorder; electrical on two inverters; clock slew at TT; shift output hold; power and IR not run); being laid out again from the clock tree
      - +17.1 (SS)
      - 0
      - +5.4 (FF), shift output hold -10.5 (FF)
