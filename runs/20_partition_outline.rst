@@ -238,7 +238,7 @@ Top sign-off
 ``signoff run signoff/nabarlek_seq.toml --record -j 8`` (1.6d) started at
 20:10 UTC on this final layout, beside the hand-off (``make handoff
 HANDOFF_UPDATE=0 THREADS=4``, which passed) and the top's own checks.
-Its checks up to the power and drop analyses:
+Its checks:
 
 * lock, size, design, structure, crossings, placement, bench (17 of 17),
   coverage, mutants, LVS, grid, parasitics and corners pass.
@@ -258,7 +258,13 @@ Its checks up to the power and drop analyses:
   on ``clknet_1_1__leaf_clkbuf_late_2_net``, whose driver and two far sinks
   the ECO changed (a stronger driver, and the sinks moved to a leaf buffer
   of their own). Why the leaf is still that slow was not traced.
-* exceptions, constrained, sdc, macros and DRC pass.
+* exceptions, constrained, sdc, macros, DRC, routing, levels and goals (3
+  of 3, the hot-shard publish goal among them) pass.
+
+The verdict (5,817 s for the routing check, the last) is SIGNOFF FAIL, 21
+checks passed; failed: gatesim, equiv, rtl, power, ir, slack, clocks,
+electrical. runs/signoff.csv keeps the top's rows of the last signed-off
+top, since this run's figures stand for a netlist that fails equiv.
 
 The netlist fault is the flow's. Tracing the SRAM pin back in the
 databases of every stage from 3_pdn to 6_final, ``u_egress.u_ram.wdata[211]`` is driven through
