@@ -331,3 +331,12 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - 0
      - 0 router violations
      - 64,613 instances without fill, 75.7% of the core
+   * - 22 bench (grant rotation)
+     - nabarlek_seq
+     - function sign-off (lock, design, bench, coverage, mutants) passes, 28 of 30 and 18 of 20 mutants; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
