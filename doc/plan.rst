@@ -775,7 +775,8 @@ Verification
 The ordering protocol is model-checked in two Murphi models (``make model``),
 described in the ordering model notes. The SystemVerilog reference model in
 the testbench predicts every record. The top testbench runs the partitions in
-place, and its runs are listed in the verification notes.
+place. Its twelve runs are the bench plusargs in design.json, and each one is
+a branch of the test selection in tb/nabarlek_seq_tb.sv.
 
 Open items
 ----------
