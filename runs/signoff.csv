@@ -14,22 +14,23 @@ channel_group,setup_slack_ns,0.039376
 channel_group,synth_cells,42293
 channel_group,timed_endpoints,32662
 channel_group,wire_length_um,326708
+nabarlek_seq,bench_hot_publish_gbps,200.001
 nabarlek_seq,bench_publish_gbps,200.001
 nabarlek_seq,bench_release_latency_cycles,13
 nabarlek_seq,bench_skew_publish_gbps,200.001
-nabarlek_seq,cell_area_um2,10367.1
-nabarlek_seq,core_area_um2,156682
-nabarlek_seq,die_area_um2,160272
-nabarlek_seq,excepted_endpoints,4132
+nabarlek_seq,cell_area_um2,10341.7
+nabarlek_seq,core_area_um2,178821
+nabarlek_seq,die_area_um2,182596
+nabarlek_seq,excepted_endpoints,4131
 nabarlek_seq,exceptions,17
-nabarlek_seq,hold_slack_ns,0.001374
+nabarlek_seq,hold_slack_ns,0.004185
 nabarlek_seq,max_delays_ns,1.2
 nabarlek_seq,period_ns,1.2047
-nabarlek_seq,power_mw,232.404
-nabarlek_seq,setup_slack_ns,0.014837
-nabarlek_seq,synth_cells,50683
-nabarlek_seq,timed_endpoints,73341
-nabarlek_seq,wire_length_um,811374
+nabarlek_seq,power_mw,253.309
+nabarlek_seq,setup_slack_ns,0.021217
+nabarlek_seq,synth_cells,50434
+nabarlek_seq,timed_endpoints,73292
+nabarlek_seq,wire_length_um,813504
 nabarlek_seq_eco1,bench_publish_gbps,200.001
 nabarlek_seq_eco1,bench_release_latency_cycles,13
 nabarlek_seq_eco1,bench_skew_publish_gbps,200.001
