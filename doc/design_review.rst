@@ -16,7 +16,8 @@ laid out with it (O1 and O2). The table keeps each failing case, its severity, t
 fix and the test or run that covers it. The status column says whether that test
 has run and passed on the current design. Every status quotes run 16, the
 release 1.1 run from a clean checkout at commit 99aee7e, unless it names
-another run. A measurement made
+another run. Run 23 is the first layout of the present RTL that both levels
+sign off on. A measurement made
 once on an earlier run's database is quoted from that run and marked as not
 repeated. The two ordering models are checked apart from the runs (Ordering
 models, Results).
@@ -276,10 +277,10 @@ models, Results).
      - minor
      - The partition's views report its mean register clock arrival at each corner, and the top's tree takes the SS figure
      - the top's clock tree report, signoff slack at the top and flat timing
-     - open: run 20's top, built with the tree taking 227.8 ps, reached sign-off with its worst functional hold +5.4 ps at FF (a top register), but its netlist failed equiv through a fault of the scan reorder, and flat timing did not run on it; run 21's top, built the same way with the reorder mended, reads +7.8 ps of hold at FF on the mend stage's extraction, and neither signoff nor flat timing has run on it
+     - passed in run 23: the top, built with the tree taking 227.8 ps, gives SIGNOFF PASS with its worst functional hold +7.1 ps at FF (``count[224]_reg`` to ``u_config_cdc.snapshot_count[224]_reg``, both top registers) and its worst shift hold +4.2 ps at FF; flat timing across both levels passes in all four runs, with the partition's endpoints at +5.9 ps of hold at FF, as alone
    * - O2
      - With the top's die 42.12 um taller, the bump map's partition blocks (rows up to 50 um from centres at y = 61.56 and 240.84 um) leave 22 um of every southern partition and 44 um of every northern one without a pad, and put the northern blocks' lowest row over the spine
      - minor
      - Partition blocks on the new centres with rows 24 um apart, the spine row and the PHY band on the new spine centre, and the sources regenerated
      - signoff ir at the top
-     - open: on run 20's top the grid check passed, and the drop analysis could not run, since its workload fails on that netlist (a fault of the scan reorder); run 21's top, on the same bump map, has not been judged by signoff
+     - passed in run 23: signoff's grid and ir pass on the top with the regenerated bump map, static drop VDD 1.24%, VSS 0.91% and AVDD 1.77% against 1.9%

@@ -8,11 +8,13 @@ are in the Nabarlek-SEQ interface specification, and the budgets are derived
 in the design plan. These notes say how the pieces are placed and hooked up,
 and what the hand-off views contain.
 
-The design now holds three repairs and the AHB-Lite ERROR response in its
-RTL, and both levels are laid out again from it (run 20), the partition on
-a taller outline. Until that run's top is signed off, the last signed-off hand-off is release 1.1 (commit
-99aee7e, run 16), and release 1.2 (commit 51ec0d9, run 18) added the ERROR
-response to it as an ECO. The README gives the status of every target.
+The design holds three repairs and the AHB-Lite ERROR response in its
+RTL. Both levels are laid out from it, the partition on a taller outline,
+and both give SIGNOFF PASS on one layout (run 23), from which the hand-off
+views are written. Release 1.1 (commit 99aee7e, run 16) was the hand-off
+before the repairs, and release 1.2 (commit 51ec0d9, run 18) added the
+ERROR response to it as an ECO. The README gives the status of every
+target.
 
 Hand-off views
 --------------
@@ -117,8 +119,8 @@ those cells, which are the kit's.
 ``scripts/run_flat_timing.tcl`` times both levels flat from these views, the
 PHY's included, in both modes at SS and FF, each run with the top's SDC of
 its mode and corner, and sets each check beside the top's own sign-off
-report. In release 1.1 (run 16) every check on the top's
-endpoints equals the top's own figure to within 0.1 ps. In shift it also times the 640 lane skid
+report. On run 23's signed-off layout every check on the top's
+endpoints equals the top's own figure to within 0.1 ps in all four runs. In shift it also times the 640 lane skid
 registers, which ``signoff`` leaves without a clock, and reports their D and
 SI pins apart. D is listed but not judged there, since the kit states a scan
 flop's D checks only while SE is 0.
@@ -141,7 +143,7 @@ The gap between the east and west copies of a pair is at most 12 um. All
 919 pins are on M5 along the spine-facing edge. The partition routes M1 to
 M6, and its supply pins are its M6 straps, which the top reaches through its
 M7 straps. The partition's outline is 204.336 x 139.86 um, at 51.05%
-utilization in run 20, and the top's die is 530 x 344.52 um.
+utilization in runs 20 and 23 (one database), and the top's die is 530 x 344.52 um.
 
 Every port is registered inside the partition within a few microns of its
 pin, and every top signal that meets it is a flop on the spine, so the
@@ -151,7 +153,7 @@ reset, registered at the top. ``cfg_chan_base`` changes only at an apply, while
 zero, and the top fills it in at grant, so the four copies share one abstract.
 
 The partition's ``clk`` pin is fed early by the partition's own insertion
-delay (227.8 ps at SS, the mean register arrival in run 20), so that its
+delay (227.8 ps at SS, the mean register arrival in runs 20 and 23), so that its
 registers arrive with the top's.
 The abstract's arcs include that delay, so a new partition layout needs the
 top's tree rebuilt.
@@ -308,11 +310,9 @@ the fabric returns ``ahb_hreadyout`` as ``ahb_hready`` in the same cycle. In
 release 1.2 (runs 17 and 18) ``ahb_hreadyout`` was valid 858 ps after the
 fabric registers' mean clock arrival at SS, so the fabric's return path to
 ``ahb_hready`` had to take no more than 142 ps to meet the 1,000 ps input
-budget. On run 20's top, whose sign-off failed on a netlist fault elsewhere
-(run record 20), ``ahb_hreadyout`` met its output budget at SS by 766.5 ps,
-so it was valid 733.5 ps after that mean and left the return path 266.5 ps.
-No top of the current RTL has been signed off, so that figure is not yet
-one to build on.
+budget. On run 23's signed-off top ``ahb_hreadyout`` meets its output
+budget at SS by 815.7 ps, so it is valid 684.3 ps after that mean and
+leaves the return path 315.7 ps.
 
 What the hand-off does not cover
 --------------------------------

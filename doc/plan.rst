@@ -563,7 +563,7 @@ RTL and sizes
 The RTL was frozen for the first full pass and the three releases that
 followed it. It has changed since only for a failing test or a report, and
 each change is recorded in the run records. The figures below are those of
-the current RTL (run 20).
+the current RTL (runs 20 and 23).
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +575,11 @@ the current RTL (run 20).
    * - channel_group
      - 42,293
      - 5,601 um2
-     - 13,840 um2, 51.05% of the core (run 20)
+     - 13,840 um2, 51.05% of the core (runs 20 and 23, signed off)
    * - nabarlek_seq
      - 50,434
      - 8,090 um2
-     - laid out in run 21 (64,613 instances without fill, 75.7% of the core in the final stage's count), not signed off
+     - 75.74% of the 178,821 um2 core (run 23, signed off)
 
 Utilization counts cells, taps and SRAMs over the core, as
 ``scripts/check_floorplan.tcl`` does, and leaves fill out. The partition's

@@ -340,3 +340,21 @@ OCV unless the row says otherwise. A dash means that the stage was not reached.
      - -
      - -
      - -
+   * - 23 partition (rebuilt)
+     - channel_group
+     - to GDS and views from an empty build folder, the same database as runs 20 and 21; SIGNOFF PASS (28 checks)
+     - +39.4 (SS)
+     - 0
+     - +5.88 (FF)
+     - 0
+     - DRC and LVS pass
+     - 51.05% utilization, 42,293 cells at synthesis
+   * - 23 top (signed off)
+     - nabarlek_seq
+     - to GDS from an empty build folder; SIGNOFF PASS (29 checks), own checks and flat timing pass
+     - +21.2 (SS)
+     - 0
+     - +4.2 (FF, shift)
+     - 0
+     - DRC and LVS pass
+     - 64,618 instances without fill, 75.7% of the core
